@@ -1,0 +1,35 @@
+{
+  "top": "ceq",
+  "files": [
+    "rtl/ceq_pkg.sv",
+    "rtl/ceq_sram_512x64.sv",
+    "rtl/ceq_sram_256x32.sv",
+    "rtl/ceq_sram_64x64.sv",
+    "rtl/ceq_clock_gate.sv",
+    "rtl/ceq_sync.sv",
+    "rtl/ceq_reset_sync.sv",
+    "rtl/ceq.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 8.68, "target_ns": 8.68},
+    {"port": "pclk", "period_ns": 26.04, "target_ns": 26.04}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
+  "bench": {
+    "top": "ceq_tb",
+    "files": ["tb/ceq_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 15,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/ceq_model.py",
+  "macros": ["RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_1P_256x32_c2_bm_bist", "RM_IHPSG13_1P_64x64_c2_bm_bist"],
+  "platform": "ihp-sg13g2",
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/ceq_func.sdc"]},
+  "goal": {"figure": "area", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,272 @@
+===========================================
+kiruna-ceq equalizer: design specification
+===========================================
+
+1 Design
+========
+
+The block is the chip-level LMMSE equalizer of a two-stream HSPA handset
+modem. It equalizes two receive antennas, each sampled twice per 3.84 Mcps
+chip, for two MIMO streams, and delivers one 10-bit I/Q chip per stream every
+30 clocks of a 115.2 MHz core clock. It is built as one flat level, ``ceq``, on
+IHP SG13G2, with about 30,000 cells and eight single-port SRAM macros. Signals
+route on Metal1 to Metal5, the power grid uses Metal5 and TopMetal1, and
+TopMetal2 is left to the modem top.
+
+The chip buffer, which held 1,024 chips in one 1024x64 macro in the earlier
+architecture, is rebanked onto two 512x64 macros because the memory release
+has withdrawn the 1024x64 shape. The read schedule and every latency seen at
+the ports are those of the single macro.
+
+What is seen at the ports and registers is specified in the document
+"kiruna-ceq equalizer: ports and registers". The arithmetic of the tap update
+is specified in "kiruna-ceq equalizer: tap-update arithmetic". The map from
+old chip-buffer address to bank and word is in "kiruna-ceq equalizer:
+chip-buffer address map".
+
+2 Units
+=======
+
+The block has five units, a register file and the crossings between its two
+clocks. Each is one module, or a few, and every macro, clock gate and
+synchronizer stands behind a wrapper.
+
+=====================  ==========================  =========================================
+Unit                   Modules                     Function
+=====================  ==========================  =========================================
+Ingest                 ``ceq_ingest``              packs the two beats of a chip into one
+                                                   64-bit word, holds it, and writes it in
+                                                   the period's write slot
+Chip buffer            ``ceq_chip_buffer``         two 512x64 banks behind one 1,024-word
+                                                   interface, with the four-clock read
+Correlation builder    ``ceq_corr``                takes a north set into the path-estimate
+                                                   memory and forms R[0..11]
+Solver                 ``ceq_solver``,             block Levinson recursion for both
+                       ``ceq_seq``,                streams, N_MAC complex 16x16 MAC units
+                       ``ceq_mac_array``,          shared with the correlation builder, one
+                       ``ceq_cmac``,               reciprocal unit and the block's one
+                       ``ceq_recip``               sequencer
+Tap store              ``ceq_tap_store``           quantizes the solution to 8-bit I/Q,
+                                                   writes the shadow half, swaps the halves
+                                                   at an output slot boundary
+FIR lanes              ``ceq_fir``,                four lanes, one per receive element, and
+                       ``ceq_fir_lane``            a combiner that sums, scales, rounds and
+                                                   saturates each stream
+Register file          ``ceq_apb_regs``,           APB3 registers on ``pclk`` and the
+                       ``ceq_cfg_sync``            handshakes that carry the configuration
+                                                   to ``clk`` and the status back
+=====================  ==========================  =========================================
+
+N_MAC is 2, a parameter of the package. The requirements accept 2 or 3.
+
+3 Memories
+==========
+
+All eight macros are single-port parts of the installed SRAM release. The
+flow builds its macro list from the release at build time and leaves 1024x64
+out, so that a netlist that still names it fails to link.
+
+===========================  ====================================  ================  ==========================
+Memory                       Macro                                 Size (um)         Contents
+===========================  ====================================  ================  ==========================
+Chip buffer, banks 0 and 1   ``RM_IHPSG13_1P_512x64_c2_bm_bist``   784.48 x 191.34   1,024 chips
+Path estimates               ``RM_IHPSG13_1P_256x32_c2_bm_bist``   416.64 x 118.78   one set of 97 words
+Correlation lags             ``RM_IHPSG13_1P_256x32_c2_bm_bist``   416.64 x 118.78   R[0..11], 192 words
+Forward predictors           ``RM_IHPSG13_1P_256x32_c2_bm_bist``   416.64 x 118.78   A[1..11], 176 words
+Backward predictors          ``RM_IHPSG13_1P_256x32_c2_bm_bist``   416.64 x 118.78   B[1..11], 176 words
+Solution vectors             ``RM_IHPSG13_1P_256x32_c2_bm_bist``   416.64 x 118.78   X[0..11], both streams
+Taps                         ``RM_IHPSG13_1P_64x64_c2_bm_bist``    784.48 x 64.36    two halves of 24 words
+===========================  ====================================  ================  ==========================
+
+The macros add up to 598,136 um2. Clock to data out at the slow corner is 6.4
+to 6.6 ns for the 512x64 and 5.1 to 5.3 ns for the 256x32 and 64x64, so every
+macro output is registered beside its pins before any logic. A_DLY is tied
+high and the BIST inputs are tied inactive in the wrappers.
+
+The chip buffer selects its bank with chip address bit 0 and its word with
+bits 9 to 1, and enables only the addressed bank. Its read pipeline has four
+clocks from the read address register to the FIR lane operand: the macro
+access, a register at each bank's pins, the bank multiplexer with its
+register, and the lane operand register. The single macro had the same four
+stages, with a distribution register where the multiplexer now stands.
+
+4 Chip schedule
+===============
+
+A chip period is 30 clocks. It has one chip-buffer write slot and twelve read
+slots, one per chip lag. Each chip-buffer word serves two lane clocks, stream 0
+then stream 1, while the tap store delivers one 64-bit word per lane clock with
+the four element taps of one lag and stream, 24 reads a period. The other six
+tap-store slots of each period take shadow writes.
+
+The schedule starts with the first chip completed after the west port opens,
+and the write slot stands in the middle of the window in which a chip may
+complete, so that beats may arrive 15 clocks early or 14 late. The output of
+each position leaves exactly 50 cycles after the nominal arrival of the
+position's chip, plus 30 cycles for each chip of buffer delay.
+
+Slots are counted on the input stream. Position 0 starts slot 0, a slot is
+2,560 positions, and a ``smp_slot`` marker restarts the count at least 1,024
+positions after the last slot start. The output slot boundary lies exactly the
+buffer delay behind the input boundary. The tap store swaps at an output
+boundary only while its shadow-complete flag is set, and a swap clears the
+flag, so that a slot without a new set keeps its taps.
+
+5 Tap update
+============
+
+A tap update runs from the handshake of a set's last word to the last shadow
+write, and must take at most 20,000 clocks. One set is in flight at a time:
+``pe_ready`` stays low during the update. The budget for two MAC units is
+below.
+
+===================================================================  ========
+Step                                                                 Clocks
+===================================================================  ========
+Correlation R[0..11], about 2,500 complex MACs                        1,300
+Order 0, error powers and first solution                              300
+Orders 1 to 11, block products (32 clocks per 4x4 block product)      10,050
+Orders 1 to 11, reflection coefficients and 4x4 inverses              3,500
+Pipeline drain at each data dependency                                600
+Quantize and write 24 shadow words in the free tap-store slots        250
+Total                                                                 16,000
+===================================================================  ========
+
+The reciprocals and drains are serial, so a third MAC unit shortens only the
+block products, to 24 clocks each, for a total of about 13,500. The measured
+clock count of the sequencer is given in the tap-update arithmetic document.
+The forward and backward updates of order *n* each read the other's old
+blocks, so they walk the pairs (*i*, *n* - *i*) together and overwrite no old
+block before both of its readers have taken it. The accumulate loop (product
+register, 40-bit adder, accumulator) closes in one clock.
+
+6 Clocks, resets and modes
+==========================
+
+6.1 Clocks
+----------
+
+The clocks and their domains are listed below.
+
+=========  ======  =====================================  ==================================
+Clock      Port    Period                                 Domain
+=========  ======  =====================================  ==================================
+``clk``    clk     8.680 ns (115.2 MHz, 30 x 3.84 Mcps)   everything except the APB side
+``pclk``   pclk    26.04 ns (38.4 MHz reference)          register file, asynchronous to clk
+shift      both    40 ns (25 MHz)                         mode ``shift`` only
+=========  ======  =====================================  ==================================
+
+Clock gates are ``ceq_clock_gate`` around ``sg13g2_slgcp_1``, with the scan
+enable on its test input. The correlation and solver datapath is gated off
+outside a tap update, about three quarters of a slot, and the FIR lanes
+outside their 24 active clocks of each period. The north-port intake, its
+word counter and the path-estimate macro stay on the free clock, because a set
+arrives while the solver is idle.
+
+6.2 Resets
+----------
+
+Each domain has an active-low reset, asserted asynchronously and released
+through a two-stage synchronizer in its own domain (``ceq_reset_sync``). In
+``scan_mode`` the synchronizer is bypassed. A core reset alone clears the
+datapath and the core's copy of the configuration, and the core fetches the
+configuration again before it opens its ports. An APB reset alone returns the
+register file to its reset values, which are then transferred to the core like
+a write.
+
+6.3 Crossings
+-------------
+
+The configuration crosses from ``pclk`` to ``clk`` by a four-phase request and
+acknowledge that the core starts, with the data held in a ``pclk`` transfer
+register. The transfer register has no reset and loads only on a new request
+seen while the acknowledge is low, so an APB reset can never change it while
+the core samples it. The core's acknowledge synchronizer resets to busy, and
+after a reset the core waits to see the acknowledge low before its first
+request, so it never takes a transfer register loaded for an earlier request.
+Status crosses back by the same handshake, started by the APB side. No other
+signal crosses between the clocks.
+
+6.4 Modes
+---------
+
+Mode ``func`` holds ``scan_en`` and ``scan_mode`` at 0. Mode ``shift`` holds
+both at 1 and clocks both ports at 40 ns. Chains 0 to 6 are on ``clk`` and
+chain 7 on ``pclk``, stitched by location after a first global placement, so
+that no chain needs a lockup latch. No chain ends on a synchronizer's first
+stage.
+
+7 Floorplan
+===========
+
+The outline is a rectangle 1.25 times as wide as it is high, fixed at RTL
+freeze from the synthesized cell area plus the macro area at 56% starting
+utilization. The plan's 490,000 um2 of cells and 598,136 um2 of macros give a
+core of 1,943,000 um2, or 1,558 x 1,247 um. The macro rows need at least 1,540
+x 1,232 um. Core and die edges lie on whole rows (3.78 um) and sites
+(0.48 um). The measured figures and the outline at freeze are recorded in the
+runs table.
+
+The macros lie in rows that face the logic that reads them. Data flows west to
+east along the south half and north to south through the north half.
+
+======================  ==================================  ============  ===========================
+Macro                   Lower-left corner from the core's   Orientation   Pins face
+                        lower-left (um)
+======================  ==================================  ============  ===========================
+Chip buffer bank 0      (0, 0)                              MX            north, into the read channel
+Chip buffer bank 1      (0, 291)                            R0            south, into the read channel
+Taps                    (0, 543)                            R0            south, into the tap channel
+Forward predictors      (300, 650)                          MX            north, into the solver band
+Backward predictors     (776, 650)                          MX            north, into the solver band
+Path estimates          (0, H - 118.78)                     R0            south, into the solver band
+Correlation lags        (476, H - 118.78)                   R0            south, into the solver band
+Solution vectors        (W - 416.64, H - 118.78)            R0            south, into the solver band
+======================  ==================================  ============  ===========================
+
+The two banks face each other across a read channel 100 um high, with their
+data pins at the same x, so that each bank register and its bit's multiplexer
+stand in one column. The ingest sits at the channel's west mouth beside the
+sample pins. The FIR lanes, combiner and output registers fill the east of the
+south half, between the east mouths of the read and tap channels, and the chip
+pins are on the east edge at that height. The solver band, at least 340 um
+high, has the MAC array at its centre between the predictors below and the
+correlation lags above. The path-estimate pins enter the gap between the first
+two macros of the north row. The register file and its synchronizers stand in
+the south-east corner beside the APB pins. Channels between macros are at
+least 40 um, and their mouths carry soft placement blockages.
+
+The grid has Metal1 rails, Metal5 horizontal straps, TopMetal1 vertical straps
+and a ring on Metal5 and TopMetal1. Over each SRAM, Metal5 straps cross its
+Metal4 supply pins. On the 64x64 the VDDARRAY! pins cover only the top 19 um
+of the macro, so a strap is placed there. The block's supply pins are on
+TopMetal1, where the modem top joins them from TopMetal2.
+
+8 Timing
+========
+
+Setup is timed at the slow corner (1.08 V, 125 C) and hold at the slow and
+fast corners, with 5% OCV, 0.26 ns setup and 0.05 ns hold uncertainty. The
+tightest path is the chip-buffer read: 6.6 ns of macro delay, 0.33 ns of
+derate and 0.26 ns of uncertainty leave about 1.5 ns for the wire and the bank
+register's setup, so that register stands at the macro's pins. The next is the
+solver loop: an operand register, a 16x16 multiply, a product register, then
+the one-clock accumulate loop.
+
+Every port is registered at the pins, except the APB inputs, which are decoded
+without a register into ``apb_prdata`` and ``apb_pslverr``. Port budgets count
+from the mean clock arrival. The budgets are listed below.
+
+===================  ============  ======================================
+Ports                Clock         Budget outside the block
+===================  ============  ======================================
+``smp_*``            clk           input 3.5 ns
+``pe_*``             clk           input and output 3.9 ns
+``chp_*``            clk           output 4.7 ns
+``apb_*``            pclk          input and output 13 ns
+every port           both          10 ns in mode ``shift``
+===================  ============  ======================================
+
+The handshakes and reset synchronizers between the clocks are bounded by a
+maximum delay of one core period, without clock latency, and have no hold
+check.
