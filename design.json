@@ -8,28 +8,76 @@
     "rtl/ceq_clock_gate.sv",
     "rtl/ceq_sync.sv",
     "rtl/ceq_reset_sync.sv",
+    "rtl/ceq_schedule.sv",
+    "rtl/ceq_ingest.sv",
+    "rtl/ceq_chip_buffer.sv",
+    "rtl/ceq_tap_store.sv",
+    "rtl/ceq_fir_lane.sv",
+    "rtl/ceq_fir.sv",
+    "rtl/ceq_apb_regs.sv",
+    "rtl/ceq_cfg_sync.sv",
+    "rtl/ceq_status_sync.sv",
     "rtl/ceq.sv"
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 8.68, "target_ns": 8.68},
-    {"port": "pclk", "period_ns": 26.04, "target_ns": 26.04}
+    {
+      "port": "clk",
+      "period_ns": 8.68,
+      "target_ns": 8.68
+    },
+    {
+      "port": "pclk",
+      "period_ns": 26.04,
+      "target_ns": 26.04
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "ceq_tb",
-    "files": ["tb/ceq_tb.sv"],
+    "files": [
+      "tb/ceq_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 15,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/ceq_model.py",
-  "macros": ["RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_1P_256x32_c2_bm_bist", "RM_IHPSG13_1P_64x64_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_512x64_c2_bm_bist",
+    "RM_IHPSG13_1P_256x32_c2_bm_bist",
+    "RM_IHPSG13_1P_64x64_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/ceq_func.sdc"]},
-  "goal": {"figure": "area", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/ceq_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
