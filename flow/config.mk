@@ -1,0 +1,79 @@
+# ==============================================================================
+# config.mk
+# Flow settings of the equalizer by stage
+# ==============================================================================
+
+PROJECT_DIR := $(abspath $(dir $(DESIGN_CONFIG))/..)
+CEQ_BUILD   ?= $(PROJECT_DIR)/build/flow
+
+include $(CEQ_BUILD)/macros/macros.mk
+
+export DESIGN_NAME     = ceq
+export DESIGN_NICKNAME = ceq
+export PLATFORM        = ihp-sg13g2
+
+# ------------------------------------------------------------------------------
+# Libraries and corners
+# ------------------------------------------------------------------------------
+
+export CORNERS = slow fast
+
+export ADDITIONAL_LEFS       = $(MACRO_LEFS)
+export ADDITIONAL_GDS        = $(MACRO_GDS)
+export ADDITIONAL_SLOW_LIBS  = $(MACRO_SLOW_LIBS)
+export ADDITIONAL_FAST_LIBS  = $(MACRO_FAST_LIBS)
+export ADDITIONAL_TYP_LIBS   = $(MACRO_TYP_LIBS)
+
+# Decap cells break rule M1.b
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+
+export SYNTH_NETLIST_FILES = $(CEQ_BUILD)/synth/ceq.v
+export SDC_FILE            = $(PROJECT_DIR)/constraints/ceq_func.sdc
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+
+export PRE_FLOORPLAN_TCL  = $(PROJECT_DIR)/flow/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scan_swap.tcl
+export MAKE_TRACKS        = $(PROJECT_DIR)/flow/tracks.tcl
+export FASTROUTE_TCL      = $(PROJECT_DIR)/flow/fastroute.tcl
+export REMOVE_ABC_BUFFERS = 1
+
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+# ------------------------------------------------------------------------------
+# Macros and power grid
+# ------------------------------------------------------------------------------
+
+export MACRO_PLACE_HALO    = 40 40
+export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/macros.tcl
+export PDN_TCL             = $(PROJECT_DIR)/flow/pdn.tcl
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
+export PRE_IO_PLACEMENT_TCL          = $(PROJECT_DIR)/flow/pins.tcl
+export IO_PLACER_H                   = Metal3
+export IO_PLACER_V                   = Metal2
+
+# Timing-driven placement removes buffers, the scan_en tree among them
+export GPL_TIMING_DRIVEN      = 0
+export GPL_ROUTABILITY_DRIVEN = 1
+export PLACE_DENSITY          = 0.65
+
+# ------------------------------------------------------------------------------
+# Clock tree and repair
+# ------------------------------------------------------------------------------
+
+# Liberty's fan-out limit of 8 binds the tree's leaves, and the SRAMs need
+# hold margin
+export CTS_CLUSTER_SIZE  = 8
+export HOLD_SLACK_MARGIN = 0.1

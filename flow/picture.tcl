@@ -1,0 +1,21 @@
+# ==============================================================================
+# picture.tcl
+# Layout picture of a placed DEF
+# ==============================================================================
+
+proc read_lines {file} {
+  set channel [open $file]
+  set lines [split [string trim [read $channel]] "\n"]
+  close $channel
+  return $lines
+}
+
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
+foreach lef [read_lines $::env(PICTURE_MACROS)/lefs.txt] {
+  read_lef $lef
+}
+read_def $::env(PICTURE_DEF)
+
+save_image -width 900 $::env(PICTURE_IMAGE)
