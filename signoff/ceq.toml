@@ -18,3 +18,51 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+# ------------------------------------------------------------------------------
+# Ports without a functional budget in the specification
+# ------------------------------------------------------------------------------
+
+# The specification gives the scan ports a budget in mode shift alone. In mode
+# func they carry no data, but are timed at half the core period so that no
+# endpoint is left open.
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 4.34]
+output_ns = [0.0, 4.34]
+driver    = "sg13g2_buf_4"
+load_ff   = 10
+
+# Clocks and resets have only a driver in mode func.
+[[timing.port]]
+name   = "clk"
+modes  = ["func"]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name   = "pclk"
+modes  = ["func"]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name   = "rst_n"
+modes  = ["func"]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name   = "presetn"
+modes  = ["func"]
+driver = "sg13g2_buf_4"
+
+# ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/ceq_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/ceq_shift.sdc"]
