@@ -2,6 +2,7 @@
   "top": "ceq",
   "files": [
     "rtl/ceq_pkg.sv",
+    "rtl/ceq_solver_pkg.sv",
     "rtl/ceq_sram_512x64.sv",
     "rtl/ceq_sram_256x32.sv",
     "rtl/ceq_sram_64x64.sv",
@@ -17,6 +18,14 @@
     "rtl/ceq_apb_regs.sv",
     "rtl/ceq_cfg_sync.sv",
     "rtl/ceq_status_sync.sv",
+    "rtl/ceq_recip.sv",
+    "rtl/ceq_cmac.sv",
+    "rtl/ceq_mac_array.sv",
+    "rtl/ceq_work_array.sv",
+    "rtl/ceq_pe_intake.sv",
+    "rtl/ceq_corr.sv",
+    "rtl/ceq_seq.sv",
+    "rtl/ceq_solver.sv",
     "rtl/ceq.sv"
   ],
   "inc": [],
@@ -53,9 +62,19 @@
     "data": [
       "tests/cases"
     ],
+    "timescale": "1ns/1ps",
     "seconds": 15,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=core_reset",
+      "+test=apb_reset",
+      "+test=north",
+      "+test=late",
+      "+test=samples",
+      "+test=apb_zero",
+      "+test=extremes",
+      "+test=delay_change",
+      "+test=slots"
     ]
   },
   "spec": "doc/interface.rst",

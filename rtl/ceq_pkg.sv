@@ -25,6 +25,9 @@ package ceq_pkg;
   parameter int SCALE_MAX       = 13;
   parameter int SCALE_RESET     = 8;
 
+  // Tap quantization, 16-bit solution to 8-bit tap
+  parameter int TAP_SHIFT = 7;
+
   // Block identification register
   parameter logic [31:0] BLOCK_ID = 32'h4345_5101;
 

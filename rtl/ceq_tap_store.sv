@@ -36,8 +36,6 @@ module ceq_tap_store
   output logic         shadow_complete
 );
 
-  localparam int TAP_SHIFT = 8;
-
   localparam logic [4:0] LAST_INDEX = 5'(LAGS * STREAMS - 1);
 
   // ---------------------------------------------------------------------------
