@@ -1,0 +1,136 @@
+# ==============================================================================
+# checks.mk
+# Targets of the project's own sign-off checks
+# ==============================================================================
+
+CHECK_BUILD   ?= build/checks
+CHECK_THREADS ?= 4
+FLOW_BUILD    ?= build/flow
+FLOW_RESULTS  ?= $(FLOW_BUILD)/orfs/results/ihp-sg13g2/ceq/base
+CHECK_DESIGN  ?= design.json
+
+include tools/checks.mk
+
+.PHONY: checks check-scan check-xprop check-read check-util check-clocks check-withdrawn
+
+checks: check-withdrawn check-util check-read check-scan check-xprop check-clocks
+
+# ------------------------------------------------------------------------------
+# Inputs
+# ------------------------------------------------------------------------------
+
+# Each default is the latest stage that the flow has written
+latest = $(firstword $(wildcard $(1)) $(lastword $(1)))
+
+SCAN_NETLIST    ?= $(call latest,$(FLOW_BUILD)/final.v $(FLOW_RESULTS)/6_final.v $(FLOW_BUILD)/placed.v)
+XPROP_NETLIST   ?= $(call latest,$(FLOW_BUILD)/final.v $(FLOW_RESULTS)/6_final.v $(FLOW_BUILD)/synth/ceq.v)
+READ_NETLIST    ?= $(call latest,$(FLOW_BUILD)/final.v $(FLOW_RESULTS)/6_final.v $(FLOW_BUILD)/placed.v $(FLOW_BUILD)/synth/ceq.v)
+UTIL_DEF        ?= $(FLOW_BUILD)/floorplan.def
+CLOCK_DATABASE  ?= $(call latest,$(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/4_cts.odb)
+WITHDRAWN_FILES ?= $(wildcard $(FLOW_BUILD)/synth/ceq.v $(FLOW_BUILD)/*.v $(FLOW_BUILD)/*.def $(FLOW_RESULTS)/6_final.v $(FLOW_RESULTS)/6_final.def)
+
+SCAN_CHAIN_CLOCKS ?= clk clk clk clk clk clk clk pclk
+XPROP_CLOCKS      ?= 60000
+READ_CLOCKS       ?= 4
+UTIL_TARGET       ?= 56
+UTIL_TOLERANCE    ?= 1
+UTIL_HALO         ?= $(shell sed -n 's/^export MACRO_PLACE_HALO *= *//p' flow/config.mk)
+CLOCK_CORNERS     ?= slow fast
+CLOCK_SDC         ?= constraints/ceq_func.sdc
+
+# ------------------------------------------------------------------------------
+# Kit views
+# ------------------------------------------------------------------------------
+
+KIT_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+KIT_CELLS    := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell
+KIT_SRAM     := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+MACROS       := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["macros"]))' $(CHECK_DESIGN))
+
+CELL_LIB_slow  := $(KIT_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+CELL_LIB_fast  := $(KIT_PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+MACRO_LIB_slow := slow_1p08V_125C
+MACRO_LIB_fast := fast_1p32V_m55C
+corner_libs = $(CELL_LIB_$(1)) $(foreach macro,$(MACROS),$(KIT_SRAM)/lib/$(macro)_$(MACRO_LIB_$(1)).lib)
+
+CHECK_LEFS := $(KIT_PLATFORM)/lef/sg13g2_tech.lef $(KIT_PLATFORM)/lef/sg13g2_stdcell.lef \
+              $(foreach macro,$(MACROS),$(KIT_SRAM)/lef/$(macro).lef)
+
+$(CHECK_BUILD)/cell_models.f: $(CHECK_DESIGN)
+	@mkdir -p $(@D)
+	{ echo +define+FUNCTIONAL; \
+	  echo $(KIT_CELLS)/verilog/sg13g2_udp.v; \
+	  echo $(KIT_CELLS)/verilog/sg13g2_stdcell.v; \
+	  echo $(KIT_SRAM)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v; \
+	  for macro in $(MACROS); do echo $(KIT_SRAM)/verilog/$$macro.v; done; } > $@
+
+# ------------------------------------------------------------------------------
+# Scan shift through every chain
+# ------------------------------------------------------------------------------
+
+check-scan: $(CHECK_BUILD)/cell_models.f
+	@mkdir -p $(CHECK_BUILD)/scan
+	CHECK_LIBS="$(call corner_libs,slow)" CHECK_NETLIST=$(SCAN_NETLIST) CHECK_CHAIN_CLOCKS="$(SCAN_CHAIN_CLOCKS)" \
+	  CHECK_OUT=$(CHECK_BUILD)/scan/chains.args \
+	  sta -no_init -no_splash -exit checks/scan_chains.tcl > $(CHECK_BUILD)/scan/chains.log 2>&1 \
+	  || { grep "MISS\|Error" $(CHECK_BUILD)/scan/chains.log; echo "SCAN SHIFT FAIL: chains of $(SCAN_NETLIST) not traced"; exit 1; }
+	grep "^scan_chains: chain" $(CHECK_BUILD)/scan/chains.log
+	$(call check_simulate,scan_shift_tb,$(SCAN_NETLIST) checks/scan_shift_tb.sv,$$(cat $(CHECK_BUILD)/scan/chains.args),$(CHECK_BUILD)/scan/shift.log) \
+	  || { tail -12 $(CHECK_BUILD)/scan/shift.log; exit 1; }
+	grep "^SCAN SHIFT PASS" $(CHECK_BUILD)/scan/shift.log
+
+# ------------------------------------------------------------------------------
+# Unknown outputs after reset
+# ------------------------------------------------------------------------------
+
+check-xprop: $(CHECK_BUILD)/cell_models.f
+	@mkdir -p $(CHECK_BUILD)/xprop
+	$(call check_simulate,xprop_tb,$(XPROP_NETLIST) checks/xprop_tb.sv,+clocks=$(XPROP_CLOCKS),$(CHECK_BUILD)/xprop/xprop.log) \
+	  || { tail -12 $(CHECK_BUILD)/xprop/xprop.log; exit 1; }
+	grep "^XPROP PASS" $(CHECK_BUILD)/xprop/xprop.log
+
+# ------------------------------------------------------------------------------
+# Chip-buffer read stages
+# ------------------------------------------------------------------------------
+
+check-read:
+	@mkdir -p $(CHECK_BUILD)
+	CHECK_LIBS="$(call corner_libs,slow)" CHECK_NETLIST=$(READ_NETLIST) CHECK_READ_CLOCKS=$(READ_CLOCKS) \
+	  sta -no_init -no_splash -exit checks/read_latency.tcl > $(CHECK_BUILD)/read_latency.log 2>&1 \
+	  || { grep "^read_latency\|Error\|FAIL" $(CHECK_BUILD)/read_latency.log; exit 1; }
+	grep "operand\|^READ LATENCY" $(CHECK_BUILD)/read_latency.log
+
+# ------------------------------------------------------------------------------
+# Starting utilization
+# ------------------------------------------------------------------------------
+
+check-util:
+	@mkdir -p $(CHECK_BUILD)
+	CHECK_LEFS="$(CHECK_LEFS)" CHECK_DEF=$(UTIL_DEF) CHECK_HALO="$(UTIL_HALO)" CHECK_TARGET=$(UTIL_TARGET) \
+	  CHECK_TOLERANCE=$(UTIL_TOLERANCE) \
+	  openroad -no_init -no_splash -exit checks/utilization.tcl > $(CHECK_BUILD)/utilization.log 2>&1 \
+	  || { grep "^utilization\|Error\|ERROR\|FAIL" $(CHECK_BUILD)/utilization.log; exit 1; }
+	grep "^utilization\|^UTILIZATION" $(CHECK_BUILD)/utilization.log
+
+# ------------------------------------------------------------------------------
+# Clock insertion delay and skew
+# ------------------------------------------------------------------------------
+
+check-clocks: $(addprefix check-clocks-,$(CLOCK_CORNERS))
+
+check-clocks-%:
+	@mkdir -p $(CHECK_BUILD)/clocks
+	CHECK_DATABASE=$(CLOCK_DATABASE) CHECK_CORNER=$* CHECK_LIBS="$(call corner_libs,$*)" CHECK_SDC=$(CLOCK_SDC) \
+	  CHECK_RC=$(KIT_PLATFORM)/setRC.tcl CHECK_RCX=$(KIT_PLATFORM)/IHP_rcx_patterns.rules \
+	  CHECK_OUT=$(CHECK_BUILD)/clocks/$*.txt \
+	  $(call check_layout,checks/clock_report.tcl,$(CHECK_BUILD)/clocks/$*.log) \
+	  || { grep "ERROR\|Error\|FAIL" $(CHECK_BUILD)/clocks/$*.log; echo "CLOCK REPORT FAIL: corner $*"; exit 1; }
+	cat $(CHECK_BUILD)/clocks/$*.txt
+	grep "^CLOCK REPORT" $(CHECK_BUILD)/clocks/$*.log
+
+# ------------------------------------------------------------------------------
+# Withdrawn SRAM shape
+# ------------------------------------------------------------------------------
+
+check-withdrawn:
+	python3 checks/no_withdrawn_macro.py $(WITHDRAWN_FILES)
