@@ -172,7 +172,10 @@ ignored. The word after any ``pe_last`` starts a new set.
 
 After a core reset, the north port discards every word up to and including the
 first ``pe_last``, because the channel estimator may have been stopped in the
-middle of a set. A set discarded so is not counted as dropped.
+middle of a set. The reset at power-on is a core reset like any other, so the
+channel estimator sends one word with ``pe_last`` (or a whole set, which is
+then discarded) before its first set. A set discarded so is not counted as
+dropped.
 
 5.2 Tap update
 --------------
@@ -226,8 +229,9 @@ the fetch is complete, the west port opens and ``pe_ready`` rises in the same
 cycle. The chip schedule of section 3.2 then starts anew with the first complete
 chip, so both beats of that chip must arrive after the opening. A core reset
 clears the core's copy of the configuration, the chip schedule, the slot count,
-the shadow-complete flag, the taps-active bit, the update in progress and the
-event counts of the EVENTS register. It does not change the APB registers.
+the shadow-complete flag, the taps-active bit, the update in progress, the
+event counts of the EVENTS register and the update clock count of
+UPDATE_CLOCKS. It does not change the APB registers.
 
 6.2 APB reset
 -------------

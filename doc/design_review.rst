@@ -1,0 +1,98 @@
+=======================================
+kiruna-ceq equalizer: design review
+=======================================
+
+1 Scope
+=======
+
+The plan was reviewed before design work against the requirements alone, by
+working concrete cases through it: ordinary operation, limits, errors, mode
+changes, and the area, timing, clock and power budgets. A second pass over the
+plan added five cases (S1 to S5). Each finding below gives the failing case,
+its severity, the fix now in the design or the reason for none, and the
+testbench run or flow run that covers it. Testbench runs are named by their
+``+test`` argument.
+
+2 Findings
+==========
+
+The findings of the first review are listed below.
+
+=====  =============================================  ========  ==============================================  =====================================
+Id     Failing case                                   Severity  Fix                                             Covered by
+=====  =============================================  ========  ==============================================  =====================================
+R1     An update that misses an output boundary by    serious   One set in flight: ``pe_ready`` low from        ``late`` (misses by 1 to 90 clocks
+       less than its write time leaves its set in               ``pe_last`` to the last shadow write. The       with a second set waiting),
+       the shadow half while the next set's writes              shadow-complete flag is cleared by the first    ``north`` (back-to-back sets under
+       begin, so a mix of two sets goes live                    write and set by the last, and a swap needs     back-pressure)
+                                                                it.
+R2     A one-sided reset during the configuration     serious   Transfer register without reset, loaded only    ``core_reset``, ``apb_reset`` (reset
+       handshake loses a write or mixes old and                 on a new request seen with the acknowledge      in mid-transfer, access in the first
+       reset bits in the core copy                              low. The core's acknowledge synchronizer        cycle after it, configuration checked
+                                                                resets to busy. An APB reset transfers its      at the chip output)
+                                                                reset values like a write.
+R3     A core reset in the middle of a set makes a    serious   After a core reset the north port discards      ``core_reset`` (reset in mid-set),
+       path estimate the noise variance of a new set            words up to and including the first             ``north`` (short and long sets)
+                                                                ``pe_last``. A set whose ``pe_last`` is not its
+                                                                97th word is dropped and counted.
+R4     Uncleared memories make outputs differ         serious   ``chp_valid`` stays low with zero data until    every run from random memory
+       between starts after a core reset                        the first swap and until the buffer delay plus  contents; gate-level runs from
+                                                                12 chips have been written.                     three random starts and all ones
+                                                                                                                (sign-off gate simulation, not run
+                                                                                                                yet)
+R5     The tap-update goal cannot be seen by the      serious   UPDATE_CLOCKS register, read over APB. Goals    every run that completes an update
+       testbench, and a goal on the workload alone              on the worst figures over all runs.             prints ``FIGURE tap_update_clocks``
+       binds no other run                                                                                       from the register
+R6     No reference for the slot boundary             serious   Position 0 starts slot 0, a slot is 2,560       ``workload``, ``slots``
+                                                                positions, markers restart it (S2). The output
+                                                                boundary follows the source position.
+R7     The floorplan has no margin against the        serious   Minimum core of 1,540 x 1,232 um stated. North  floorplan target check in the flow
+       56% core, none after rounding to rows                    row and solution macro placed from the queried  (macros inside the core, channels,
+                                                                north and east edges. Edges on whole rows and   orientations, pin sides)
+                                                                sites.
+R8     The locked ceiling of 60,000 cells lets a      serious   Not changed. The 30,000 cells are an estimate,  cell count at every synthesis in the
+       netlist of 90,000 cells pass the size check              and synthesis settings alone move the count by  runs table
+                                                                about half.
+R9     A zero-wait APB read with both sides           minor     Inputs decoded without a register, read data    ``apb_zero`` (back-to-back reads of
+       registered returns the previous read's data              and error registered at the end of the setup    different registers)
+                                                                phase.
+R10    APB transfers complete during an APB reset,    minor     ``apb_pready`` low in reset and until the       ``apb_reset``
+       and a read just after it can see a cleared               synchronized release plus one ``pclk`` cycle.
+       register
+R11    Gating the correlation clock outside an        minor     Intake, its word counter and the                ``workload`` (sets arrive while the
+       update stops the north-port intake                       path-estimate macro on the free clock.          engine is idle)
+R12    Buffer delays near 1,023 wrap the lag-11       minor     Legal range 1 to 1,012, other values answered   ``extremes`` (1 and 1,012 accepted,
+       read onto newly written chips                            with ``apb_pslverr``.                           0 and 1,013 refused)
+R13    An all-zero set with zero noise variance       minor     Pivot floor and saturating reciprocal in the    ``apb_zero``, and the engine's unit
+       makes the first pivot zero                               model and the RTL.                              check
+R14    The 64x64 macro's VDDARRAY! pins cover only    minor     A Metal5 strap is placed over the top 19 um of  sign-off grid and macros checks (not
+       its top 19 um                                            the macro.                                      run yet)
+R15    With three MAC units a block product takes     minor     Figure corrected in the plan. The block is      UPDATE_CLOCKS figure
+       24 clocks, not 21.3                                      built with two units.
+R16    Skew and insertion delay were listed as own    minor     Measured only for the integration notes.        own clock report
+       targets without a requirement behind them
+=====  =============================================  ========  ==============================================  =====================================
+
+The cases of the second pass are listed below. Each held for the plan.
+
+=====  =============================================  ========  ==============================================  =====================================
+Id     Failing case                                   Severity  Fix                                             Covered by
+=====  =============================================  ========  ==============================================  =====================================
+S1     A swap does not clear the shadow-complete      serious   A swap clears the flag, so a boundary without   ``late`` (a slot with no set, a
+       flag, so a slot without a new set swaps the              a newly completed set keeps the active taps.    malformed set after a good one, a
+       old or never-written half back in                                                                        first write just after the boundary)
+S2     Slot timing counted from the core reset        serious   ``smp_slot`` marks the first chip of a radio    ``slots`` (marker obeyed, marker
+       leaves every tap swap offset from the radio              slot and restarts the slot count, when at       ignored, 2,560 positions without
+       slot after a reset in traffic                            least 1,024 positions have passed.              marker)
+S3     A configuration change in mid-traffic mixes    serious   Decision delay captured at the ``pe_last``      ``delay_change`` (source jump across
+       two decision delays in one update, or two                handshake. Buffer delay and scale change only   a slot start, scaling change)
+       windows in one chip, or skips a boundary                 at a position. A source jump across a slot
+                                                                start counts as the output boundary.
+S4     An APB access that spans the end of reset      minor     ``apb_pready`` held low one more ``pclk`` after  ``apb_reset`` (access whose setup
+       completes with stale read data and no error              the synchronized release, and read data and     phase falls before the release)
+                                                                error also loaded while ``apb_pready`` is low.
+S5     The 30-clock schedule is not tied to the       serious   The schedule starts with the first complete     ``samples`` (beats at both ends of
+       beats, so latency varies with the moment of              chip. The write slot is centred in a window of  the window, overrun and underrun)
+       reset and a late chip is lost                            15 early and 14 late clocks. Early extra and
+                                                                missing chips have defined results.
+=====  =============================================  ========  ==============================================  =====================================
