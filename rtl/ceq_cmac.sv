@@ -74,53 +74,51 @@ module ceq_cmac #(
   end
 
   // ---------------------------------------------------------------------------
-  // Partial products
+  // Complex product and starting value
   // ---------------------------------------------------------------------------
-
-  logic                product_valid;
-  logic                product_first;
-  logic                product_last;
-  logic                product_subtract_re;
-  logic                product_subtract_im;
-  logic                product_cross;
-  logic signed [31:0]  product_re_re;
-  logic signed [31:0]  product_im_im;
-  logic signed [31:0]  product_re_im;
-  logic signed [31:0]  product_im_re;
-  logic signed [39:0]  product_preload_re;
-  logic signed [39:0]  product_preload_im;
-  logic [4:0]          product_shift;
-  logic [TAG_BITS-1:0] product_tag;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      product_valid <= 1'b0;
-    end else begin
-      product_valid <= operand_valid;
-    end
-  end
 
   // A conjugate on one operand swaps the signs of the cross terms, and one on
-  // y also negates the imaginary part; both are applied in the accumulator.
-  always_ff @(posedge clk) begin
-    product_first       <= operand_first;
-    product_last        <= operand_last;
-    product_subtract_re <= operand_subtract;
-    product_subtract_im <= operand_subtract ^ operand_conjugate_y;
-    product_cross       <= operand_conjugate_x ^ operand_conjugate_y;
-    product_re_re       <= operand_x_re * operand_y_re;
-    product_im_im       <= operand_x_im * operand_y_im;
-    product_re_im       <= operand_x_re * operand_y_im;
-    product_im_re       <= operand_x_im * operand_y_re;
-    product_preload_re  <= 40'(operand_preload_re) <<< operand_shift;
-    product_preload_im  <= 40'(operand_preload_im) <<< operand_shift;
-    product_shift       <= operand_shift;
-    product_tag         <= operand_tag;
-  end
+  // y also negates the imaginary part, which the accumulator applies. A
+  // negated product is formed as x * ~y + x, inside the multiplier.
+  logic                negate_re;
+  logic                negate_im;
+  logic signed [15:0]  y_im_term;
+  logic signed [15:0]  y_re_term;
+  logic signed [15:0]  correction_re;
+  logic signed [15:0]  correction_im;
 
-  // ---------------------------------------------------------------------------
-  // Complex product
-  // ---------------------------------------------------------------------------
+  assign negate_re     = ~(operand_conjugate_x ^ operand_conjugate_y);
+  assign negate_im     = operand_conjugate_x ^ operand_conjugate_y;
+  assign y_im_term     = operand_y_im ^ {16{negate_re}};
+  assign y_re_term     = operand_y_re ^ {16{negate_im}};
+  assign correction_re = negate_re ? operand_x_im : 16'sd0;
+  assign correction_im = negate_im ? operand_x_im : 16'sd0;
+
+  // The rounding half of the final shift is set into the starting value, below
+  // the preload, so the accumulator ends already rounded. A preload is given
+  // only with shifts 12 to 14, and every narrowing shift lies in 6 to 17.
+  logic signed [30:0]  start_re;
+  logic signed [30:0]  start_im;
+  logic [16:0]         half;
+
+  always_comb begin
+    half = 17'd0;
+    if (operand_shift != 5'd0) begin
+      half = 17'd1 << (operand_shift - 5'd1);
+    end
+    case (operand_shift)
+      5'd13:   start_re = 31'(operand_preload_re) <<< 13;
+      5'd14:   start_re = 31'(operand_preload_re) <<< 14;
+      default: start_re = 31'(operand_preload_re) <<< 12;
+    endcase
+    case (operand_shift)
+      5'd13:   start_im = 31'(operand_preload_im) <<< 13;
+      5'd14:   start_im = 31'(operand_preload_im) <<< 14;
+      default: start_im = 31'(operand_preload_im) <<< 12;
+    endcase
+    start_re[16:0] = start_re[16:0] | half;
+    start_im[16:0] = start_im[16:0] | half;
+  end
 
   logic                term_valid;
   logic                term_first;
@@ -129,8 +127,8 @@ module ceq_cmac #(
   logic                term_subtract_im;
   logic signed [32:0]  term_re;
   logic signed [32:0]  term_im;
-  logic signed [39:0]  term_preload_re;
-  logic signed [39:0]  term_preload_im;
+  logic signed [30:0]  term_start_re;
+  logic signed [30:0]  term_start_im;
   logic [4:0]          term_shift;
   logic [TAG_BITS-1:0] term_tag;
 
@@ -138,26 +136,21 @@ module ceq_cmac #(
     if (!rst_n) begin
       term_valid <= 1'b0;
     end else begin
-      term_valid <= product_valid;
+      term_valid <= operand_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    term_first       <= product_first;
-    term_last        <= product_last;
-    term_subtract_re <= product_subtract_re;
-    term_subtract_im <= product_subtract_im;
-    if (product_cross) begin
-      term_re <= 33'(product_re_re) + 33'(product_im_im);
-      term_im <= 33'(product_re_im) - 33'(product_im_re);
-    end else begin
-      term_re <= 33'(product_re_re) - 33'(product_im_im);
-      term_im <= 33'(product_re_im) + 33'(product_im_re);
-    end
-    term_preload_re  <= product_preload_re;
-    term_preload_im  <= product_preload_im;
-    term_shift       <= product_shift;
-    term_tag         <= product_tag;
+    term_first       <= operand_first;
+    term_last        <= operand_last;
+    term_subtract_re <= operand_subtract;
+    term_subtract_im <= operand_subtract ^ operand_conjugate_y;
+    term_re          <= 33'(operand_x_re) * 33'(operand_y_re) + 33'(operand_x_im) * 33'(y_im_term) + 33'(correction_re);
+    term_im          <= 33'(operand_x_re) * 33'(operand_y_im) + 33'(operand_x_im) * 33'(y_re_term) + 33'(correction_im);
+    term_start_re    <= start_re;
+    term_start_im    <= start_im;
+    term_shift       <= operand_shift;
+    term_tag         <= operand_tag;
   end
 
   // ---------------------------------------------------------------------------
@@ -174,8 +167,8 @@ module ceq_cmac #(
   logic signed [39:0]  addend_re;
   logic signed [39:0]  addend_im;
 
-  assign base_re   = term_first ? term_preload_re : accumulator_re;
-  assign base_im   = term_first ? term_preload_im : accumulator_im;
+  assign base_re   = term_first ? 40'(term_start_re) : accumulator_re;
+  assign base_im   = term_first ? 40'(term_start_im) : accumulator_im;
   assign addend_re = 40'(term_re) ^ {40{term_subtract_re}};
   assign addend_im = 40'(term_im) ^ {40{term_subtract_im}};
 
@@ -197,17 +190,26 @@ module ceq_cmac #(
   end
 
   // ---------------------------------------------------------------------------
-  // Round, shift and saturate
+  // Shift and saturate
   // ---------------------------------------------------------------------------
 
+  // Only the low 16 bits of the shifted sum are kept, with a flag for a sum
+  // outside the 16-bit range and its sign.
+  logic [3:0]          coarse_shift;
+  logic signed [33:0]  shifted_re;
+  logic signed [33:0]  shifted_im;
   logic                round_valid;
-  logic signed [39:0]  rounded_re;
-  logic signed [39:0]  rounded_im;
-  logic [4:0]          round_shift;
+  logic                round_over_re;
+  logic                round_over_im;
+  logic                round_sign_re;
+  logic                round_sign_im;
+  logic [15:0]         round_re;
+  logic [15:0]         round_im;
   logic [TAG_BITS-1:0] round_tag;
-  logic signed [39:0]  half;
 
-  assign half = (accumulate_shift == 5'd0) ? 40'sd0 : (40'sd1 <<< (accumulate_shift - 5'd1));
+  assign coarse_shift = 4'(accumulate_shift - 5'd6);
+  assign shifted_re   = 34'(accumulator_re >>> 6) >>> coarse_shift;
+  assign shifted_im   = 34'(accumulator_im >>> 6) >>> coarse_shift;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -218,34 +220,49 @@ module ceq_cmac #(
   end
 
   always_ff @(posedge clk) begin
-    rounded_re  <= accumulator_re + half;
-    rounded_im  <= accumulator_im + half;
-    round_shift <= accumulate_shift;
-    round_tag   <= accumulate_tag;
+    round_over_re <= shifted_re[33:15] != {19{shifted_re[33]}};
+    round_over_im <= shifted_im[33:15] != {19{shifted_im[33]}};
+    round_sign_re <= shifted_re[33];
+    round_sign_im <= shifted_im[33];
+    round_re      <= shifted_re[15:0];
+    round_im      <= shifted_im[15:0];
+    round_tag     <= accumulate_tag;
   end
 
-  function automatic logic signed [15:0] saturate(input logic signed [39:0] value);
-    if (value > 40'sd32767) begin
-      return 16'sh7FFF;
-    end else if (value < -40'sd32768) begin
-      return 16'sh8000;
-    end else begin
-      return value[15:0];
-    end
-  endfunction
+  logic                narrow_valid;
+  logic signed [15:0]  narrow_re;
+  logic signed [15:0]  narrow_im;
+  logic [TAG_BITS-1:0] narrow_tag;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      narrow_valid <= 1'b0;
       result_valid <= 1'b0;
     end else begin
-      result_valid <= round_valid;
+      narrow_valid <= round_valid;
+      result_valid <= narrow_valid;
     end
   end
 
+  // The last register only keeps the unit's latency of six clocks, on which
+  // the schedule depends.
   always_ff @(posedge clk) begin
-    result_re  <= saturate(rounded_re >>> round_shift);
-    result_im  <= saturate(rounded_im >>> round_shift);
-    result_tag <= round_tag;
+    narrow_re  <= round_over_re ? {round_sign_re, {15{~round_sign_re}}} : round_re;
+    narrow_im  <= round_over_im ? {round_sign_im, {15{~round_sign_im}}} : round_im;
+    narrow_tag <= round_tag;
+    result_re  <= narrow_re;
+    result_im  <= narrow_im;
+    result_tag <= narrow_tag;
+  end
+
+  // Shifts that the schedule issues
+  always_ff @(posedge clk) begin
+    if (rst_n && term_valid && term_first) begin
+      assert (term_shift >= 5'd6 && term_shift <= 5'd17);
+    end
+    if (rst_n && operand_valid && operand_first && (operand_preload_re != '0 || operand_preload_im != '0)) begin
+      assert (operand_shift >= 5'd12 && operand_shift <= 5'd14);
+    end
   end
 
 endmodule

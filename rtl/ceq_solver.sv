@@ -65,10 +65,16 @@ module ceq_solver
 
   // Datapath clock, running only during an update
   logic engine_clk;
+  logic engine_enable;
+
+  // The gate also opens during reset. A reset held from power-on has no
+  // falling edge, so in simulation the engine's registers take it only at a
+  // clock edge.
+  assign engine_enable = update_busy | ~rst_n;
 
   ceq_clock_gate u_clock_gate (
     .clk       (clk),
-    .enable    (update_busy),
+    .enable    (engine_enable),
     .scan_en   (scan_en),
     .gated_clk (engine_clk)
   );
@@ -274,6 +280,7 @@ module ceq_solver
     .INDEX_BITS (6)
   ) u_array_q (
     .clk            (engine_clk),
+    .rst_n          (rst_n),
     .read_index_a   (slot_operand.q_index_a),
     .read_index_b   (slot_operand.q_index_b),
     .read_data_a    (q_data_a),
@@ -291,6 +298,7 @@ module ceq_solver
     .INDEX_BITS (5)
   ) u_array_p (
     .clk            (engine_clk),
+    .rst_n          (rst_n),
     .read_index_a   (slot_operand.p_index_a),
     .read_index_b   (slot_operand.p_index_b),
     .read_data_a    (p_data_a),
@@ -371,7 +379,10 @@ module ceq_solver
   // Operand selection
   // ---------------------------------------------------------------------------
 
-  function automatic logic [31:0] operand(input source_t source, input logic [2:0] index);
+  function automatic logic [31:0] operand(input source_t source, input logic [2:0] index, input logic [31:0] sources);
+    if (!sources[source]) begin
+      return 32'd0;
+    end
     case (source)
       SRC_PATH:         return read_register[MEM_PATH];
       SRC_LAGS:         return read_register[MEM_LAGS];
@@ -405,6 +416,27 @@ module ceq_solver
   logic [N_MAC-1:0][4:0]            lane_shift;
   logic [N_MAC-1:0][TAG_BITS-1:0]   lane_tag;
 
+  // Sources that the schedule gives each operand of each lane, so that every
+  // multiplexer has only its own inputs
+  localparam logic [31:0] X_SOURCES [N_MAC] = '{
+    (32'd1 << SRC_ZERO) | (32'd1 << SRC_ONE) | (32'd1 << SRC_PATH) | (32'd1 << SRC_LAGS) | (32'd1 << SRC_SOLUTION)
+      | (32'd1 << SRC_Q_A) | (32'd1 << SRC_MULTIPLIER_Q) | (32'd1 << SRC_ROW_B),
+    (32'd1 << SRC_ZERO) | (32'd1 << SRC_ONE) | (32'd1 << SRC_LAGS) | (32'd1 << SRC_BACKWARD) | (32'd1 << SRC_SOLUTION)
+      | (32'd1 << SRC_P_A) | (32'd1 << SRC_MULTIPLIER_P) | (32'd1 << SRC_ROW_A)
+  };
+  localparam logic [31:0] Y_SOURCES [N_MAC] = '{
+    (32'd1 << SRC_ZERO) | (32'd1 << SRC_ONE) | (32'd1 << SRC_PATH) | (32'd1 << SRC_FORWARD)
+      | (32'd1 << SRC_Q_A) | (32'd1 << SRC_Q_B) | (32'd1 << SRC_P_A) | (32'd1 << SRC_MANTISSA_Q),
+    (32'd1 << SRC_ZERO) | (32'd1 << SRC_FORWARD) | (32'd1 << SRC_SOLUTION)
+      | (32'd1 << SRC_Q_B) | (32'd1 << SRC_P_A) | (32'd1 << SRC_P_B) | (32'd1 << SRC_MANTISSA_P)
+  };
+  localparam logic [31:0] PRELOAD_SOURCES [N_MAC] = '{
+    (32'd1 << SRC_ZERO) | (32'd1 << SRC_NOISE) | (32'd1 << SRC_LAGS) | (32'd1 << SRC_FORWARD)
+      | (32'd1 << SRC_Q_A) | (32'd1 << SRC_ROW_A),
+    (32'd1 << SRC_ZERO) | (32'd1 << SRC_NOISE) | (32'd1 << SRC_PATH) | (32'd1 << SRC_SOLUTION)
+      | (32'd1 << SRC_P_A) | (32'd1 << SRC_ROW_B)
+  };
+
   for (genvar unit = 0; unit < N_MAC; unit++) begin : g_lane
     lane_t       control;
     logic [31:0] preload_word;
@@ -416,15 +448,22 @@ module ceq_solver
     assign lane_subtract[unit]     = control.subtract;
     assign lane_conjugate_x[unit]  = control.conjugate_x;
     assign lane_conjugate_y[unit]  = control.conjugate_y;
-    assign lane_x[unit]            = operand(control.x_source, control.x_index);
-    assign lane_y[unit]            = operand(control.y_source, control.y_index);
-    assign preload_word            = operand(control.preload_source, control.preload_index);
+    assign lane_x[unit]            = operand(control.x_source, control.x_index, X_SOURCES[unit]);
+    assign lane_y[unit]            = operand(control.y_source, control.y_index, Y_SOURCES[unit]);
+    assign preload_word            = operand(control.preload_source, control.preload_index, PRELOAD_SOURCES[unit]);
     assign lane_preload[unit]      = (control.preload_source == SRC_NOISE)
                                    ? {1'b0, noise, 17'd0}
                                    : {preload_word[31], preload_word[31:16], preload_word[15], preload_word[15:0]};
     assign lane_shift[unit]        = control.shift;
     assign lane_tag[unit]          = TAG_BITS'({control.write_memory, control.write_address, control.write_q,
                                                 control.q_index, control.write_p, control.p_index, control.p_adjoint});
+
+    always_ff @(posedge engine_clk) begin
+      if (rst_n && control.valid) begin
+        assert (X_SOURCES[unit][control.x_source] && Y_SOURCES[unit][control.y_source]
+                && PRELOAD_SOURCES[unit][control.preload_source]);
+      end
+    end
   end
 
   ceq_mac_array #(

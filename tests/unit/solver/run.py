@@ -75,7 +75,7 @@ def cases():
 def build():
     os.makedirs(BUILD, exist_ok=True)
     command = [
-        "verilator", "--binary", "--timing", "-j", "4", "--top-module", "solver_tb",
+        "verilator", "--binary", "--timing", "--assert", "-j", "4", "--top-module", "solver_tb",
         "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-TIMESCALEMOD", "+define+FUNCTIONAL",
         "--Mdir", os.path.join(BUILD, "obj"), "-o", "solver_tb",
         os.path.join(SRAM, "RM_IHPSG13_1P_core_behavioral_bm_bist.v"),
