@@ -38,17 +38,21 @@ module ceq_fir
 
   // Each tap word passes the operand and product registers on the free clock.
   // The gate enable is registered one cycle ahead of the lane clock it opens,
-  // so the accumulators see exactly one edge for each product.
-  logic       product_load;
-  logic       product_first;
-  logic       product_last;
-  logic       lane_enable;
-  logic       lane_first;
-  logic       lane_last;
-  logic       sum_load;
-  logic       output_load;
-  logic       chip_scale_valid;
-  logic [3:0] chip_scale;
+  // so the accumulators see exactly one edge for each product. The first flag
+  // has a copy for each accumulator, since one flag would load 160 adder inputs.
+  logic        product_load;
+  logic        product_first;
+  logic        product_last;
+  logic        lane_enable;
+  logic        lane_last;
+  logic        sum_load;
+  logic        output_load;
+  logic        chip_scale_valid;
+  logic [3:0]  chip_scale;
+  logic [14:0] rounding;
+
+  logic [ELEMENTS-1:0] lane_first_i;
+  logic [ELEMENTS-1:0] lane_first_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -56,24 +60,28 @@ module ceq_fir
       product_first    <= 1'b0;
       product_last     <= 1'b0;
       lane_enable      <= 1'b0;
-      lane_first       <= 1'b0;
+      lane_first_i     <= '0;
+      lane_first_q     <= '0;
       lane_last        <= 1'b0;
       sum_load         <= 1'b0;
       output_load      <= 1'b0;
       chip_scale_valid <= 1'b0;
       chip_scale       <= '0;
+      rounding         <= '0;
     end else begin
       product_load  <= tap_valid;
       product_first <= tap_first;
       product_last  <= tap_last;
       lane_enable   <= product_load;
-      lane_first    <= product_first;
+      lane_first_i  <= {ELEMENTS{product_first}};
+      lane_first_q  <= {ELEMENTS{product_first}};
       lane_last     <= product_last;
       sum_load      <= lane_last;
       output_load   <= sum_load;
       if (tap_first) begin
         chip_scale_valid <= output_valid;
         chip_scale       <= position_scale;
+        rounding         <= (position_scale == 4'd0) ? 15'd0 : (15'd1 << (position_scale - 4'd1));
       end
     end
   end
@@ -105,7 +113,9 @@ module ceq_fir
       .tap_load     (tap_valid),
       .tap_operand  (tap_data[16*element +: 16]),
       .product_load (product_load),
-      .first        (lane_first),
+      .first_i      (lane_first_i[element]),
+      .first_q      (lane_first_q[element]),
+      .seed         ((element == 0) ? rounding : 15'd0),
       .stream0_i    (lane_s0_i[element]),
       .stream0_q    (lane_s0_q[element]),
       .stream1_i    (lane_s1_i[element]),
@@ -117,21 +127,20 @@ module ceq_fir
   // Combiner
   // ---------------------------------------------------------------------------
 
-  // Sum of the four lanes with the rounding half of the scale
-  logic signed [21:0] rounding;
+  // Sum of the four lanes. The rounding half of the scale is the seed of
+  // lane 0, so that the adders take four rows; at most 2^14, it still fits
+  // that lane's 20-bit accumulators beside twelve full-scale products.
   logic signed [21:0] sum_s0_i;
   logic signed [21:0] sum_s0_q;
   logic signed [21:0] sum_s1_i;
   logic signed [21:0] sum_s1_q;
 
-  assign rounding = (chip_scale == 4'd0) ? 22'sd0 : (22'sd1 <<< (chip_scale - 4'd1));
-
   always_ff @(posedge clk) begin
     if (sum_load) begin
-      sum_s0_i <= 22'(lane_s0_i[0]) + 22'(lane_s0_i[1]) + 22'(lane_s0_i[2]) + 22'(lane_s0_i[3]) + rounding;
-      sum_s0_q <= 22'(lane_s0_q[0]) + 22'(lane_s0_q[1]) + 22'(lane_s0_q[2]) + 22'(lane_s0_q[3]) + rounding;
-      sum_s1_i <= 22'(lane_s1_i[0]) + 22'(lane_s1_i[1]) + 22'(lane_s1_i[2]) + 22'(lane_s1_i[3]) + rounding;
-      sum_s1_q <= 22'(lane_s1_q[0]) + 22'(lane_s1_q[1]) + 22'(lane_s1_q[2]) + 22'(lane_s1_q[3]) + rounding;
+      sum_s0_i <= 22'(lane_s0_i[0]) + 22'(lane_s0_i[1]) + 22'(lane_s0_i[2]) + 22'(lane_s0_i[3]);
+      sum_s0_q <= 22'(lane_s0_q[0]) + 22'(lane_s0_q[1]) + 22'(lane_s0_q[2]) + 22'(lane_s0_q[3]);
+      sum_s1_i <= 22'(lane_s1_i[0]) + 22'(lane_s1_i[1]) + 22'(lane_s1_i[2]) + 22'(lane_s1_i[3]);
+      sum_s1_q <= 22'(lane_s1_q[0]) + 22'(lane_s1_q[1]) + 22'(lane_s1_q[2]) + 22'(lane_s1_q[3]);
     end
   end
 

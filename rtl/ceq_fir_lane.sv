@@ -13,7 +13,9 @@ module ceq_fir_lane (
   input  logic        tap_load,
   input  logic [15:0] tap_operand,
   input  logic        product_load,
-  input  logic        first,
+  input  logic        first_i,
+  input  logic        first_q,
+  input  logic [14:0] seed,
 
   // Stream sums after the last lane clock
   output logic [19:0] stream0_i,
@@ -43,25 +45,22 @@ module ceq_fir_lane (
   end
 
   // ---------------------------------------------------------------------------
-  // Complex product
+  // Real products
   // ---------------------------------------------------------------------------
 
+  // The four real products are registered apart, and their complex sum is
+  // formed in the accumulator adders.
   logic signed [15:0] product_ii;
   logic signed [15:0] product_qq;
   logic signed [15:0] product_iq;
   logic signed [15:0] product_qi;
-  logic signed [16:0] product_i;
-  logic signed [16:0] product_q;
-
-  assign product_ii = tap_i * chip_i;
-  assign product_qq = tap_q * chip_q;
-  assign product_iq = tap_i * chip_q;
-  assign product_qi = tap_q * chip_i;
 
   always_ff @(posedge clk) begin
     if (product_load) begin
-      product_i <= 17'(product_ii) - 17'(product_qq);
-      product_q <= 17'(product_iq) + 17'(product_qi);
+      product_ii <= tap_i * chip_i;
+      product_qq <= tap_q * chip_q;
+      product_iq <= tap_i * chip_q;
+      product_qi <= tap_q * chip_i;
     end
   end
 
@@ -70,15 +69,16 @@ module ceq_fir_lane (
   // ---------------------------------------------------------------------------
 
   // Lane clocks alternate between the streams, so two accumulators trade
-  // places every clock and each adds the product of its own stream.
+  // places every clock and each adds the product of its own stream. Each
+  // stream starts from the seed.
   logic signed [19:0] current_i;
   logic signed [19:0] current_q;
   logic signed [19:0] other_i;
   logic signed [19:0] other_q;
 
   always_ff @(posedge lane_clk) begin
-    current_i <= (first ? 20'sd0 : other_i) + 20'(product_i);
-    current_q <= (first ? 20'sd0 : other_q) + 20'(product_q);
+    current_i <= (first_i ? 20'(seed) : other_i) + 20'(product_ii) - 20'(product_qq);
+    current_q <= (first_q ? 20'(seed) : other_q) + 20'(product_iq) + 20'(product_qi);
     other_i   <= current_i;
     other_q   <= current_q;
   end

@@ -508,7 +508,12 @@ module ceq_solver
   // The filter applies the conjugate of the solution
   always_ff @(posedge engine_clk) begin
     if (slot_operand.shadow_capture) begin
-      shadow_data[32 * slot_operand.shadow_element +: 32] <= adjoint_word(read_register[MEM_SOLUTION]);
+      case (slot_operand.shadow_element)
+        2'd0:    shadow_data[31:0]   <= adjoint_word(read_register[MEM_SOLUTION]);
+        2'd1:    shadow_data[63:32]  <= adjoint_word(read_register[MEM_SOLUTION]);
+        2'd2:    shadow_data[95:64]  <= adjoint_word(read_register[MEM_SOLUTION]);
+        default: shadow_data[127:96] <= adjoint_word(read_register[MEM_SOLUTION]);
+      endcase
     end
   end
 
