@@ -74,25 +74,66 @@ module ceq_cmac #(
   end
 
   // ---------------------------------------------------------------------------
-  // Complex product and starting value
+  // Partial products
   // ---------------------------------------------------------------------------
 
   // A conjugate on one operand swaps the signs of the cross terms, and one on
   // y also negates the imaginary part, which the accumulator applies. A
-  // negated product is formed as x * ~y + x, inside the multiplier.
+  // negated product is formed as x * ~y + x, the x added with the sum.
   logic                negate_re;
   logic                negate_im;
   logic signed [15:0]  y_im_term;
   logic signed [15:0]  y_re_term;
-  logic signed [15:0]  correction_re;
-  logic signed [15:0]  correction_im;
 
-  assign negate_re     = ~(operand_conjugate_x ^ operand_conjugate_y);
-  assign negate_im     = operand_conjugate_x ^ operand_conjugate_y;
-  assign y_im_term     = operand_y_im ^ {16{negate_re}};
-  assign y_re_term     = operand_y_re ^ {16{negate_im}};
-  assign correction_re = negate_re ? operand_x_im : 16'sd0;
-  assign correction_im = negate_im ? operand_x_im : 16'sd0;
+  assign negate_re = ~(operand_conjugate_x ^ operand_conjugate_y);
+  assign negate_im = operand_conjugate_x ^ operand_conjugate_y;
+  assign y_im_term = operand_y_im ^ {16{negate_re}};
+  assign y_re_term = operand_y_re ^ {16{negate_im}};
+
+  logic                product_valid;
+  logic                product_first;
+  logic                product_last;
+  logic                product_subtract;
+  logic                product_conjugate_y;
+  logic signed [31:0]  product_re_1;
+  logic signed [31:0]  product_re_2;
+  logic signed [31:0]  product_im_1;
+  logic signed [31:0]  product_im_2;
+  logic signed [15:0]  product_correction_re;
+  logic signed [15:0]  product_correction_im;
+  logic signed [16:0]  product_preload_re;
+  logic signed [16:0]  product_preload_im;
+  logic [4:0]          product_shift;
+  logic [TAG_BITS-1:0] product_tag;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      product_valid <= 1'b0;
+    end else begin
+      product_valid <= operand_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    product_first         <= operand_first;
+    product_last          <= operand_last;
+    product_subtract      <= operand_subtract;
+    product_conjugate_y   <= operand_conjugate_y;
+    product_re_1          <= 32'(operand_x_re) * 32'(operand_y_re);
+    product_re_2          <= 32'(operand_x_im) * 32'(y_im_term);
+    product_im_1          <= 32'(operand_x_re) * 32'(operand_y_im);
+    product_im_2          <= 32'(operand_x_im) * 32'(y_re_term);
+    product_correction_re <= negate_re ? operand_x_im : 16'sd0;
+    product_correction_im <= negate_im ? operand_x_im : 16'sd0;
+    product_preload_re    <= operand_preload_re;
+    product_preload_im    <= operand_preload_im;
+    product_shift         <= operand_shift;
+    product_tag           <= operand_tag;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Complex product and starting value
+  // ---------------------------------------------------------------------------
 
   // The rounding half of the final shift is set into the starting value, below
   // the preload, so the accumulator ends already rounded. A preload is given
@@ -103,18 +144,18 @@ module ceq_cmac #(
 
   always_comb begin
     half = 17'd0;
-    if (operand_shift != 5'd0) begin
-      half = 17'd1 << (operand_shift - 5'd1);
+    if (product_shift != 5'd0) begin
+      half = 17'd1 << (product_shift - 5'd1);
     end
-    case (operand_shift)
-      5'd13:   start_re = 31'(operand_preload_re) <<< 13;
-      5'd14:   start_re = 31'(operand_preload_re) <<< 14;
-      default: start_re = 31'(operand_preload_re) <<< 12;
+    case (product_shift)
+      5'd13:   start_re = 31'(product_preload_re) <<< 13;
+      5'd14:   start_re = 31'(product_preload_re) <<< 14;
+      default: start_re = 31'(product_preload_re) <<< 12;
     endcase
-    case (operand_shift)
-      5'd13:   start_im = 31'(operand_preload_im) <<< 13;
-      5'd14:   start_im = 31'(operand_preload_im) <<< 14;
-      default: start_im = 31'(operand_preload_im) <<< 12;
+    case (product_shift)
+      5'd13:   start_im = 31'(product_preload_im) <<< 13;
+      5'd14:   start_im = 31'(product_preload_im) <<< 14;
+      default: start_im = 31'(product_preload_im) <<< 12;
     endcase
     start_re[16:0] = start_re[16:0] | half;
     start_im[16:0] = start_im[16:0] | half;
@@ -136,21 +177,21 @@ module ceq_cmac #(
     if (!rst_n) begin
       term_valid <= 1'b0;
     end else begin
-      term_valid <= operand_valid;
+      term_valid <= product_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    term_first       <= operand_first;
-    term_last        <= operand_last;
-    term_subtract_re <= operand_subtract;
-    term_subtract_im <= operand_subtract ^ operand_conjugate_y;
-    term_re          <= 33'(operand_x_re) * 33'(operand_y_re) + 33'(operand_x_im) * 33'(y_im_term) + 33'(correction_re);
-    term_im          <= 33'(operand_x_re) * 33'(operand_y_im) + 33'(operand_x_im) * 33'(y_re_term) + 33'(correction_im);
+    term_first       <= product_first;
+    term_last        <= product_last;
+    term_subtract_re <= product_subtract;
+    term_subtract_im <= product_subtract ^ product_conjugate_y;
+    term_re          <= 33'(product_re_1) + 33'(product_re_2) + 33'(product_correction_re);
+    term_im          <= 33'(product_im_1) + 33'(product_im_2) + 33'(product_correction_im);
     term_start_re    <= start_re;
     term_start_im    <= start_im;
-    term_shift       <= operand_shift;
-    term_tag         <= operand_tag;
+    term_shift       <= product_shift;
+    term_tag         <= product_tag;
   end
 
   // ---------------------------------------------------------------------------
@@ -229,30 +270,19 @@ module ceq_cmac #(
     round_tag     <= accumulate_tag;
   end
 
-  logic                narrow_valid;
-  logic signed [15:0]  narrow_re;
-  logic signed [15:0]  narrow_im;
-  logic [TAG_BITS-1:0] narrow_tag;
-
+  // The schedule counts on the unit's latency of six clocks
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      narrow_valid <= 1'b0;
       result_valid <= 1'b0;
     end else begin
-      narrow_valid <= round_valid;
-      result_valid <= narrow_valid;
+      result_valid <= round_valid;
     end
   end
 
-  // The last register only keeps the unit's latency of six clocks, on which
-  // the schedule depends.
   always_ff @(posedge clk) begin
-    narrow_re  <= round_over_re ? {round_sign_re, {15{~round_sign_re}}} : round_re;
-    narrow_im  <= round_over_im ? {round_sign_im, {15{~round_sign_im}}} : round_im;
-    narrow_tag <= round_tag;
-    result_re  <= narrow_re;
-    result_im  <= narrow_im;
-    result_tag <= narrow_tag;
+    result_re  <= round_over_re ? {round_sign_re, {15{~round_sign_re}}} : round_re;
+    result_im  <= round_over_im ? {round_sign_im, {15{~round_sign_im}}} : round_im;
+    result_tag <= round_tag;
   end
 
   // Shifts that the schedule issues

@@ -281,8 +281,8 @@ module ceq_solver
   ) u_array_q (
     .clk            (engine_clk),
     .rst_n          (rst_n),
-    .read_index_a   (slot_operand.q_index_a),
-    .read_index_b   (slot_operand.q_index_b),
+    .read_index_a   (slot_access.q_index_a),
+    .read_index_b   (slot_access.q_index_b),
     .read_data_a    (q_data_a),
     .read_data_b    (q_data_b),
     .write_enable_a (result_valid[0] & result_destination[0].write_q),
@@ -299,8 +299,8 @@ module ceq_solver
   ) u_array_p (
     .clk            (engine_clk),
     .rst_n          (rst_n),
-    .read_index_a   (slot_operand.p_index_a),
-    .read_index_b   (slot_operand.p_index_b),
+    .read_index_a   (slot_access.p_index_a),
+    .read_index_b   (slot_access.p_index_b),
     .read_data_a    (p_data_a),
     .read_data_b    (p_data_b),
     .write_enable_a (p_write[0]),
@@ -343,11 +343,32 @@ module ceq_solver
     end
   end
 
+  // The selected pivot takes a clock of its own before the normalization.
+  // The schedule waits for the reciprocal long enough to absorb it.
+  logic               pivot_valid;
+  logic               pivot_for_p;
+  logic signed [15:0] pivot;
+
+  always_ff @(posedge engine_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pivot_valid <= 1'b0;
+    end else begin
+      pivot_valid <= slot_operand.reciprocal_q | slot_operand.reciprocal_p;
+    end
+  end
+
+  always_ff @(posedge engine_clk) begin
+    if (slot_operand.reciprocal_q | slot_operand.reciprocal_p) begin
+      pivot       <= slot_operand.reciprocal_p ? p_data_a[31:16] : q_data_a[31:16];
+      pivot_for_p <= slot_operand.reciprocal_p;
+    end
+  end
+
   ceq_recip u_recip (
     .clk      (engine_clk),
     .rst_n    (rst_n),
-    .start    (slot_operand.reciprocal_q | slot_operand.reciprocal_p),
-    .pivot    (slot_operand.reciprocal_p ? p_data_a[31:16] : q_data_a[31:16]),
+    .start    (pivot_valid),
+    .pivot    (pivot),
     .done     (reciprocal_done),
     .mantissa (reciprocal_mantissa),
     .exponent (reciprocal_exponent)
@@ -361,8 +382,8 @@ module ceq_solver
       exponent_q       <= 4'd0;
       exponent_p       <= 4'd0;
     end else begin
-      if (slot_operand.reciprocal_q | slot_operand.reciprocal_p) begin
-        reciprocal_for_p <= slot_operand.reciprocal_p;
+      if (pivot_valid) begin
+        reciprocal_for_p <= pivot_for_p;
       end
       if (reciprocal_done && !reciprocal_for_p) begin
         mantissa_q <= reciprocal_mantissa;

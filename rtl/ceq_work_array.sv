@@ -69,8 +69,26 @@ module ceq_work_array #(
     end
   end
 
-  assign read_data_a = (int'(read_index_a) < WORDS) ? words[read_index_a] : 32'd0;
-  assign read_data_b = (int'(read_index_b) < WORDS) ? words[read_index_b] : 32'd0;
+  // Read indices arrive a clock ahead of their data, so that the word selects
+  // leave registers already decoded
+  logic [WORDS-1:0] select_a;
+  logic [WORDS-1:0] select_b;
+
+  always_ff @(posedge clk) begin
+    for (int index = 0; index < WORDS; index++) begin
+      select_a[index] <= read_index_a == INDEX_BITS'(index);
+      select_b[index] <= read_index_b == INDEX_BITS'(index);
+    end
+  end
+
+  always_comb begin
+    read_data_a = 32'd0;
+    read_data_b = 32'd0;
+    for (int index = 0; index < WORDS; index++) begin
+      read_data_a = read_data_a | (words[index] & {32{select_a[index]}});
+      read_data_b = read_data_b | (words[index] & {32{select_b[index]}});
+    end
+  end
 
   // Held write never meets a new one
   always_ff @(posedge clk) begin

@@ -15,7 +15,7 @@ sys.path.insert(0, os.path.join(ROOT, "model"))
 
 import tap_update  # noqa: E402
 
-BUILD = os.path.join(ROOT, "build", "solver")
+BUILD = os.environ.get("SOLVER_BUILD", os.path.join(ROOT, "build", "solver"))
 PDK = os.environ.get("PDK_ROOT", "/opt/pdk")
 SRAM = os.path.join(PDK, "ihp-sg13g2", "libs.ref", "sg13g2_sram", "verilog")
 SOURCES = [
@@ -95,7 +95,8 @@ def simulate(selected, slotted):
             for word in words:
                 handle.write("%08x\n" % word)
     binary = os.path.join(BUILD, "obj", "solver_tb")
-    completed = subprocess.run([binary, "+cases=%d" % len(selected), "+slotted=%d" % slotted],
+    completed = subprocess.run([binary, "+cases=%d" % len(selected), "+slotted=%d" % slotted,
+                                "+stimulus=%s" % os.path.join(BUILD, "stimulus.hex")],
                                cwd=ROOT, capture_output=True, text=True, timeout=600)
     return completed.returncode, completed.stdout
 

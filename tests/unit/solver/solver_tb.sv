@@ -54,6 +54,7 @@ module solver_tb;
   logic [31:0] stimulus [MAX_CASES * CASE_WORDS];
   int          cases;
   int          slotted;
+  string       stimulus_file;
   longint      cycle = 0;
   longint      handshake_cycle;
   int          expected_index;
@@ -108,7 +109,8 @@ module solver_tb;
   initial begin
     if (!$value$plusargs("cases=%d", cases)) cases = 1;
     if (!$value$plusargs("slotted=%d", slotted)) slotted = 0;
-    $readmemh("build/solver/stimulus.hex", stimulus);
+    if (!$value$plusargs("stimulus=%s", stimulus_file)) stimulus_file = "build/solver/stimulus.hex";
+    $readmemh(stimulus_file, stimulus);
     expected_index = 0;
 
     repeat (5) @(posedge clk);
