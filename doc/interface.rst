@@ -116,7 +116,8 @@ radio slot, and lets a test use shorter slots.
 -------------------
 
 Position *k* yields one output, for the source position *s* = *k* - *D*, where
-*D* is the buffer delay in force for that position (section 7.3). The output is
+*D* is the buffer delay in force for that position (section 7.3), as the core
+holds it in cycle *c*\ :sub:`0` + 30\ *k* + 14. The output is
 presented in cycle *c*\ :sub:`0` + 30\ *k* + 50. If it is valid, ``chp_valid``
 is high in that cycle alone and the four chip ports carry it. In every other
 cycle ``chp_valid`` is low and the chip ports are zero.
@@ -190,9 +191,13 @@ Only one set is in flight at a time, so a set arriving during an update waits
 on ``pe_ready``.
 
 The taps of an update are those that the tap-update arithmetic of the design
-specification gives for the set and the decision delay. Their write to the
-shadow half clears the shadow-complete flag at the first tap and sets it at the
-last.
+specification gives for the set and the decision delay. They are written as 24
+words, one for each lag and stream. The tap store takes a word only in cycles
+*c*\ :sub:`0` + 30\ *k* + 13 to *c*\ :sub:`0` + 30\ *k* + 18 once the chip
+schedule runs, and in any cycle before it starts. The first word of an update
+is offered in cycle *h* + 16,356, and each later word 8 cycles after the one
+before it was taken. The first word taken clears the shadow-complete flag and
+the last sets it, each from the cycle after the one in which it is taken.
 
 5.3 Slot boundary and swap
 --------------------------
@@ -295,7 +300,8 @@ the core starts, after its own reset and whenever a write or an APB reset has
 left a transfer pending. A write is in force in the core no later than 16
 ``pclk`` cycles plus 16 ``clk`` cycles after its access completes, and never
 before. A new buffer delay or scale takes effect only at a position, for all of
-that position's output. A new decision delay takes effect at the next update
+that position's output: position *k* uses the values that the core holds in
+cycle *c*\ :sub:`0` + 30\ *k* + 14. A new decision delay takes effect at the next update
 that starts (section 5.2). Writes that follow each other faster than the
 transfer are all transferred in order or merged, and the last one written is
 the one in force at the end.

@@ -56,6 +56,18 @@ modes  = ["func"]
 driver = "sg13g2_buf_4"
 
 # ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+
+# The chains are stitched after global placement, so the netlist's scan ports
+# and scan data pins are new there; mode func holds both controls at 0.
+[[inserted]]
+hold   = { scan_en = 0, scan_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped after the floorplan and stitched after global placement"
+
+# ------------------------------------------------------------------------------
 # Modes
 # ------------------------------------------------------------------------------
 
