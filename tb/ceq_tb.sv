@@ -30,25 +30,34 @@ module ceq_tb;
   localparam int OP_CHECK_MISS      = 17;
   localparam int OP_CHECK_HANDSHAKE = 18;
   localparam int OP_END             = 19;
+  localparam int OP_SCAN_MODE       = 20;
 
   localparam int SEND_NOW  = 0;
   localparam int SEND_AT   = 1;
   localparam int SEND_LAST = 2;
   localparam int SEND_LATE = 3;
 
-  localparam int CLEAR  = 0;
-  localparam int SET    = 1;
-  localparam int UNSURE = 2;
+  localparam int CLEAR = 0;
+  localparam int SET   = 1;
 
   localparam int FLAG_SOURCE = 1;
   localparam int FLAG_STEADY = 2;
   localparam int FLAG_SWITCH = 4;
 
   localparam int CHIP_CLOCKS      = 30;
+  localparam int CONFIG_OFFSET    = 14;
   localparam int DECISION_OFFSET  = 15;
   localparam int OUTPUT_OFFSET    = 50;
   localparam int SET_WORDS        = 97;
   localparam int UPDATE_MAXIMUM   = 20000;
+  // Shadow words: first offer after h, slots within a chip, gap after a take
+  localparam int FIRST_OFFER      = 16356;
+  localparam int TAKE_FIRST       = 13;
+  localparam int TAKE_LAST        = 18;
+  localparam int WORD_GAP         = 8;
+  localparam int TAP_WORDS        = 24;
+  // 16 pclk and 16 clk cycles
+  localparam int TRANSFER_CLOCKS  = 16 * 3 + 16;
   localparam int OPEN_TIMEOUT     = 2000;
   localparam int PREADY_TIMEOUT   = 100;
   localparam int WATCHDOG_CYCLES  = 400000;
@@ -477,6 +486,10 @@ module ceq_tb;
   int hyp_active_for [HYPOTHESES][4];
   int hyp_epoch_for [HYPOTHESES][4];
 
+  // Configuration writes in traffic, by the epoch they start
+  int     epoch_pending [int];
+  longint epoch_written [int];
+
   // Chip intervals
   int     reported_active;
   longint last_pulse;
@@ -550,9 +563,7 @@ module ceq_tb;
     if (active_all != 0) status[0] = 1'b1;
     if (active_all == 0 && active_none == 0) mask[0] = 1'b0;
     if (flag_set != 0) status[1] = 1'b1;
-    if ((flag_set == 0 && flag_clear == 0) || (update_active != 0 && flag_clear == 0)) begin
-      mask[1] = 1'b0;
-    end
+    if (flag_set == 0 && flag_clear == 0) mask[1] = 1'b0;
     status[2] = update_active != 0;
     status[3] = port_open != 0;
     push_history(status, mask, events_word(),
@@ -660,6 +671,44 @@ module ceq_tb;
     end
   endtask
 
+  // Cycle in which the tap store takes a shadow word offered in cycle offered
+  function automatic longint word_taken(input longint offered);
+    longint start;
+    longint slot;
+    if (stream_started == 0) return offered;
+    start = stream_start + phase_offset[phase];
+    if (offered < start) return offered;
+    slot = (offered - start) % CHIP_CLOCKS;
+    if (slot < TAKE_FIRST) return offered + TAKE_FIRST - slot;
+    if (slot > TAKE_LAST) return offered + CHIP_CLOCKS + TAKE_FIRST - slot;
+    return offered;
+  endfunction
+
+  function automatic longint first_word_taken();
+    return word_taken(update_handshake + FIRST_OFFER);
+  endfunction
+
+  // h + U, the cycle in which the last word of the update is taken
+  function automatic longint last_word_taken();
+    longint taken;
+    taken = first_word_taken();
+    for (int w = 1; w < TAP_WORDS; w++) taken = word_taken(taken + WORD_GAP);
+    return taken;
+  endfunction
+
+  // A write's epoch is in force from 1 to TRANSFER_CLOCKS cycles after its access
+  function automatic int epoch_possible(input int epoch);
+    longint sampled;
+    sampled = cycle - (DECISION_OFFSET - CONFIG_OFFSET);
+    if (epoch_pending.exists(epoch)) begin
+      if (!epoch_written.exists(epoch) || sampled <= epoch_written[epoch]) return 0;
+    end
+    if (epoch_written.exists(epoch + 1) && sampled >= epoch_written[epoch + 1] + TRANSFER_CLOCKS) begin
+      return 0;
+    end
+    return 1;
+  endfunction
+
   // Swap decision of position k, in cycle c0 + 30k + 15
   task automatic decide(input int position);
     int row;
@@ -674,16 +723,13 @@ module ceq_tb;
     next_count = 0;
     for (int i = 0; i < hyp_count; i++) begin
       for (int epoch = (hyp_epoch[i] > low ? hyp_epoch[i] : low); epoch <= high; epoch++) begin
+        if (epoch_possible(epoch) == 0) continue;
         flags = (epoch == low) ? flags_low[row] : flags_high[row];
         if (position > 0 && epoch != hyp_epoch[i]) boundary = (flags & FLAG_SWITCH) != 0;
         else boundary = (flags & FLAG_STEADY) != 0;
         flag = hyp_flag[i];
-        if (flag == SET && update_active != 0 && cycle >= update_handshake + 2) flag = UNSURE;
         if (boundary != 0 && flag == SET) begin
           add_child(i, hyp_shadow[i], CLEAR, epoch, position);
-        end else if (boundary != 0 && flag == UNSURE) begin
-          add_child(i, hyp_shadow[i], CLEAR, epoch, position);
-          add_child(i, hyp_active[i], CLEAR, epoch, position);
         end else begin
           add_child(i, hyp_active[i], hyp_flag[i], epoch, position);
         end
@@ -959,6 +1005,11 @@ module ceq_tb;
           if (cycle == update_handshake + 1) begin
             fail($sformatf("pe_ready high in cycle %0d, right after the handshake of pe_last", cycle));
           end
+          if (cycle != last_word_taken() + 1) begin
+            fail($sformatf("pe_ready high in cycle %0d (U = %0d), expected from cycle %0d (U = %0d)",
+                           cycle, cycle - update_handshake - 1, last_word_taken() + 1,
+                           last_word_taken() - update_handshake));
+          end
           last_update_clocks = int'(cycle - update_handshake - 1);
           last_ready         = cycle;
           update_active      = 0;
@@ -973,6 +1024,9 @@ module ceq_tb;
                    update_group, last_update_clocks, cycle);
         end else if (pe_ready !== 1'b0) begin
           fail($sformatf("pe_ready %b in cycle %0d", pe_ready, cycle));
+        end else if (cycle > last_word_taken() + 1) begin
+          fail($sformatf("pe_ready low in cycle %0d, expected high from cycle %0d (U = %0d)",
+                         cycle, last_word_taken() + 1, last_word_taken() - update_handshake));
         end else if (cycle - update_handshake - 1 > UPDATE_MAXIMUM) begin
           fail($sformatf("tap update longer than %0d clocks", UPDATE_MAXIMUM));
         end
@@ -988,6 +1042,11 @@ module ceq_tb;
           else events_underruns++;
           next_event++;
         end
+      end
+
+      // The first word taken clears the shadow-complete flag from the next cycle
+      if (update_active != 0 && cycle > first_word_taken()) begin
+        for (int i = 0; i < hyp_count; i++) hyp_flag[i] = CLEAR;
       end
 
       // Swap decisions and chip outputs
@@ -1403,7 +1462,9 @@ module ceq_tb;
           send_group(script_a[i], script_b[i], script_c[i], script_d[i]);
         end
         OP_WRITE: begin
+          if (script_d[i] >= 0) epoch_pending[script_d[i]] = 1;
           apb_write(8'(script_a[i]), 32'(script_b[i]), script_c[i]);
+          if (script_d[i] >= 0) epoch_written[script_d[i]] = apb_result_cycle;
         end
         OP_READ: begin
           apb_read(8'(script_a[i]), value);
@@ -1432,6 +1493,13 @@ module ceq_tb;
             fail($sformatf("bench: the set's pe_last handshake was at phase cycle %0d, planned at %0d",
                            last_handshake - stream_start, script_a[i]));
           end
+        end
+        // scan_mode high passes both reset ports straight to the flip-flops,
+        // so with scan_en low the core runs as usual while rst_n is high
+        OP_SCAN_MODE: begin
+          scan_mode = script_a[i] != 0;
+          $display("NOTE scan_mode %0d in cycle %0d", script_a[i], cycle);
+          clock_step();
         end
         OP_END: begin
           finish_run();
