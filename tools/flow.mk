@@ -43,6 +43,9 @@ $(eval $(call content_stamp,synth,$(RTL_FILES) tools/synth.tcl constraints/ceq_f
 $(eval $(call content_stamp,floorplan,$(BUILD)/synth/ceq.v $(FLOOR_SCRIPTS) constraints/ceq_func.sdc,,$(BUILD)/synth/ceq.v))
 $(eval $(call content_stamp,gplace,$(BUILD)/stamps/floorplan.sha $(PLACE_SCRIPTS),,$(BUILD)/floorplan.def))
 $(eval $(call content_stamp,place,$(BUILD)/stamps/gplace.sha,,$(BUILD)/gplace.def))
+$(eval $(call content_stamp,cts,$(BUILD)/stamps/place.sha flow/clock_repair.tcl,,$(BUILD)/placed.def))
+$(eval $(call content_stamp,grt,$(BUILD)/stamps/cts.sha,,$(BUILD)/cts.def))
+$(eval $(call content_stamp,route,$(BUILD)/stamps/grt.sha,,$(BUILD)/reports/grt.txt))
 
 .PHONY: FORCE
 FORCE:
@@ -91,6 +94,71 @@ $(BUILD)/placed.def: $(BUILD)/stamps/place.sha
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	EXPORT_DATABASE=$(ORFS_RESULTS)/3_place.odb EXPORT_DEF=$@ EXPORT_NETLIST=$(BUILD)/placed.v \
 	  $(LAYOUT) -exit flow/export.tcl > $(BUILD)/export_placed.log
+
+# ------------------------------------------------------------------------------
+# Clock trees and repair
+# ------------------------------------------------------------------------------
+
+$(BUILD)/cts.def: $(BUILD)/stamps/cts.sha
+	$(ORFS) do-4_1_cts do-4_cts
+	EXPORT_DATABASE=$(ORFS_RESULTS)/4_cts.odb EXPORT_DEF=$@ \
+	  $(LAYOUT) -exit flow/export.tcl > $(BUILD)/export_cts.log
+
+# ------------------------------------------------------------------------------
+# Global route, repair and antennas
+# ------------------------------------------------------------------------------
+
+# Detailed routing starts only from a global route whose congestion report
+# shows no overflowing edge
+$(BUILD)/reports/grt.txt: $(BUILD)/stamps/grt.sha
+	@mkdir -p $(@D)
+	$(ORFS) do-5_1_grt
+	grep -h "^Total \|GRT-901[01]\|antenna\|ANT-" $(BUILD)/orfs/logs/ihp-sg13g2/ceq/base/5_1_grt.log | tail -12 > $@.new
+	cat $@.new
+	grep "^Total " $@.new | tail -1 | awk '{ if ($$NF != 0) { print "global route: " $$NF " edges overflow"; exit 1 } }'
+	mv $@.new $@
+
+# ------------------------------------------------------------------------------
+# Detailed route, fill, final views and GDS
+# ------------------------------------------------------------------------------
+
+$(ORFS_RESULTS)/6_final.def: $(BUILD)/stamps/route.sha
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+
+$(BUILD)/final.def: $(ORFS_RESULTS)/6_final.def
+	$(ORFS) do-gds
+	ln -f $(ORFS_RESULTS)/6_final.v $(BUILD)/final.v
+	ln -f $(ORFS_RESULTS)/6_final.gds $(BUILD)/final.gds
+	ln -f $(ORFS_RESULTS)/6_final.def $@
+
+$(BUILD)/final.v $(BUILD)/final.gds: $(BUILD)/final.def
+
+# ------------------------------------------------------------------------------
+# Stage timing reports
+# ------------------------------------------------------------------------------
+
+$(BUILD)/reports/%_timing.txt: $(BUILD)/%.def flow/report_timing.tcl
+	@mkdir -p $(@D)
+	REPORT_MACROS=$(BUILD)/macros REPORT_DATABASE=$(ORFS_RESULTS)/$(REPORT_STAGE_$*).odb REPORT_SDC=constraints/ceq_func.sdc \
+	  REPORT_PARASITICS=$(REPORT_PARASITICS_$*) REPORT_TREE=$(if $(filter placed,$*),0,1) \
+	  $(LAYOUT) -exit flow/report_timing.tcl > $@.new 2>&1 || { tail -5 $@.new; exit 1; }
+	grep -v "^read \|^\[INFO" $@.new > $@
+	rm $@.new
+	grep "worst slack\|negative slack\|skew\|latency" $@
+
+REPORT_STAGE_placed      := 3_place
+REPORT_STAGE_cts         := 4_cts
+REPORT_STAGE_grt         := 5_1_grt
+REPORT_STAGE_final       := 6_final
+REPORT_PARASITICS_placed := placement
+REPORT_PARASITICS_cts    := placement
+REPORT_PARASITICS_grt    := global_routing
+REPORT_PARASITICS_final  := extracted
+
+$(BUILD)/grt.def: $(BUILD)/reports/grt.txt
+	EXPORT_DATABASE=$(ORFS_RESULTS)/5_1_grt.odb EXPORT_DEF=$@ \
+	  $(LAYOUT) -exit flow/export.tcl > $(BUILD)/export_grt.log
 
 # ------------------------------------------------------------------------------
 # Checks
@@ -150,16 +218,3 @@ $(BUILD)/eqcheck/report.json: $(BUILD)/gplace.def tools/eqcheck.yaml.in
 	  tools/eqcheck.yaml.in > $(BUILD)/eqcheck/job.yaml
 	cd $$(realpath $(BUILD)/eqcheck) && $(EQUIVALENCE) --config job.yaml > run.log 2>&1 || { tail -5 run.log; exit 1; }
 	grep Verdict $(BUILD)/eqcheck/run.log
-
-
-# ------------------------------------------------------------------------------
-# Placed timing
-# ------------------------------------------------------------------------------
-
-$(BUILD)/reports/placed_timing.txt: $(BUILD)/placed.def flow/report_timing.tcl
-	@mkdir -p $(@D)
-	REPORT_MACROS=$(BUILD)/macros REPORT_DATABASE=$(ORFS_RESULTS)/3_place.odb REPORT_SDC=constraints/ceq_func.sdc \
-	  $(LAYOUT) -exit flow/report_timing.tcl > $@.new 2>&1 || { tail -5 $@.new; exit 1; }
-	grep -v "^read \|^\[INFO" $@.new > $@
-	rm $@.new
-	grep "worst slack\|negative slack" $@
