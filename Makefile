@@ -6,10 +6,11 @@
 BUILD       ?= build/flow
 DESIGN_JSON ?= design.json
 THREADS     ?= 8
+SIGNOFF_OUT ?= build/signoff
 
-.PHONY: all synth floorplan place ci-flow early picture
+.PHONY: all synth floorplan place cts grt route gds ci-flow early pictures signoff signoff-quick
 
-all: place
+all: gds
 
 include tools/flow.mk
 
@@ -21,7 +22,15 @@ synth: $(BUILD)/synth/ceq.v
 
 floorplan: $(BUILD)/floorplan.def
 
-place: $(BUILD)/placed.def $(BUILD)/reports/placed_timing.txt $(BUILD)/checks/targets_placed.log picture
+place: $(BUILD)/placed.def $(BUILD)/reports/placed_timing.txt $(BUILD)/checks/targets_placed.log $(BUILD)/ceq_placed.png
+
+cts: $(BUILD)/cts.def $(BUILD)/reports/cts_timing.txt
+
+grt: $(BUILD)/grt.def $(BUILD)/reports/grt_timing.txt
+
+route: $(BUILD)/final.def
+
+gds: place cts grt $(BUILD)/final.gds $(BUILD)/reports/final_timing.txt $(BUILD)/ceq_routed.png
 
 # ------------------------------------------------------------------------------
 # Continuous integration
@@ -34,11 +43,33 @@ early: $(BUILD)/placed.def
 	signoff run signoff/ceq.toml --early $(BUILD)/placed.def --out build/signoff/early
 
 # ------------------------------------------------------------------------------
-# Layout picture
+# Sign-off
 # ------------------------------------------------------------------------------
 
-picture: $(BUILD)/ceq_placed.png
+# The whole sign-off runs in both modes at every corner, then the project's own
+# checks run on the same layout, and either failing fails the target
+signoff: gds
+	@mkdir -p $(SIGNOFF_OUT)
+	signoff run signoff/ceq.toml --out $(SIGNOFF_OUT)/ceq > $(SIGNOFF_OUT)/ceq.log 2>&1; echo $$? > $(SIGNOFF_OUT)/ceq.status
+	tail -3 $(SIGNOFF_OUT)/ceq.log
+	$(MAKE) --no-print-directory -f checks/checks.mk checks FLOW_BUILD=$(BUILD)
+	test "$$(cat $(SIGNOFF_OUT)/ceq.status)" = 0
+
+signoff-quick: gds
+	signoff run signoff/ceq.toml --only slack,electrical --out $(SIGNOFF_OUT)/quick
+
+# ------------------------------------------------------------------------------
+# Layout pictures
+# ------------------------------------------------------------------------------
+
+pictures: $(BUILD)/ceq_placed.png $(BUILD)/ceq_routed.png
 
 $(BUILD)/ceq_placed.png: $(BUILD)/placed.def flow/picture.tcl
 	PICTURE_MACROS=$(BUILD)/macros PICTURE_DEF=$(BUILD)/placed.def PICTURE_IMAGE=$@ QT_QPA_PLATFORM=offscreen \
-	  openroad -no_init -no_splash -exit flow/picture.tcl > $(BUILD)/picture.log 2>&1
+	  openroad -no_init -no_splash -exit flow/picture.tcl > $(BUILD)/picture_placed.log 2>&1
+	convert $@ -colors 32 $@
+
+$(BUILD)/ceq_routed.png: $(BUILD)/final.def flow/picture.tcl
+	PICTURE_MACROS=$(BUILD)/macros PICTURE_DEF=$(BUILD)/final.def PICTURE_IMAGE=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -exit flow/picture.tcl > $(BUILD)/picture_routed.log 2>&1
+	convert $@ -colors 32 $@

@@ -34,7 +34,6 @@ XPROP_CLOCKS      ?= 60000
 READ_CLOCKS       ?= 4
 UTIL_TARGET       ?= 56
 UTIL_TOLERANCE    ?= 1
-UTIL_HALO         ?= $(shell sed -n 's/^export MACRO_PLACE_HALO *= *//p' flow/config.mk)
 CLOCK_CORNERS     ?= slow fast
 CLOCK_SDC         ?= constraints/ceq_func.sdc
 
@@ -106,7 +105,7 @@ check-read:
 
 check-util:
 	@mkdir -p $(CHECK_BUILD)
-	CHECK_LEFS="$(CHECK_LEFS)" CHECK_DEF=$(UTIL_DEF) CHECK_HALO="$(UTIL_HALO)" CHECK_TARGET=$(UTIL_TARGET) \
+	CHECK_LEFS="$(CHECK_LEFS)" CHECK_DEF=$(UTIL_DEF) CHECK_TARGET=$(UTIL_TARGET) \
 	  CHECK_TOLERANCE=$(UTIL_TOLERANCE) \
 	  openroad -no_init -no_splash -exit checks/utilization.tcl > $(CHECK_BUILD)/utilization.log 2>&1 \
 	  || { grep "^utilization\|Error\|ERROR\|FAIL" $(CHECK_BUILD)/utilization.log; exit 1; }

@@ -190,8 +190,8 @@ last tap of the update is written to the shadow half of the tap store in cycle
 Only one set is in flight at a time, so a set arriving during an update waits
 on ``pe_ready``.
 
-The taps of an update are those that the tap-update arithmetic of the design
-specification gives for the set and the decision delay. They are written as 24
+The taps of an update are those that the document "kiruna-ceq equalizer: tap
+arithmetic" gives for the set and the decision delay. They are written as 24
 words, one for each lag and stream. The tap store takes a word only in cycles
 *c*\ :sub:`0` + 30\ *k* + 13 to *c*\ :sub:`0` + 30\ *k* + 18 once the chip
 schedule runs, and in any cycle before it starts. The first word of an update

@@ -20,7 +20,7 @@ the ports are those of the single macro.
 
 What is seen at the ports and registers is specified in the document
 "kiruna-ceq equalizer: ports and registers". The arithmetic of the tap update
-is specified in "kiruna-ceq equalizer: tap-update arithmetic". The map from
+is specified in "kiruna-ceq equalizer: tap arithmetic". The map from
 old chip-buffer address to bank and word is in "kiruna-ceq equalizer:
 chip-buffer address map".
 
@@ -134,7 +134,7 @@ Total                                                                 16,000
 
 The reciprocals and drains are serial, so a third MAC unit shortens only the
 block products, to 24 clocks each, for a total of about 13,500. The measured
-clock count of the sequencer is given in the tap-update arithmetic document.
+clock count of the sequencer is given in the tap arithmetic document.
 The forward and backward updates of order *n* each read the other's old
 blocks, so they walk the pairs (*i*, *n* - *i*) together and overwrite no old
 block before both of its readers have taken it. The accumulate loop (product

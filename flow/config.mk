@@ -73,7 +73,37 @@ export PLACE_DENSITY          = 0.65
 # Clock tree and repair
 # ------------------------------------------------------------------------------
 
-# Liberty's fan-out limit of 8 binds the tree's leaves, and the SRAMs need
-# hold margin
-export CTS_CLUSTER_SIZE  = 8
+# Liberty's fan-out limit of 8 binds the tree's leaves, and the root needs
+# buffers along its long wires. The skew bound keeps every port register
+# within 0.5 ns of the mean arrival, since the tree spends skew on timing
+# without one. CTS_ARGS replaces the two sizes, so they stand in it again.
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 160
+export CTS_MAX_SKEW     = 0.40
+export CTS_ARGS         = -sink_clustering_size $(CTS_CLUSTER_SIZE) -distance_between_buffers $(CTS_BUF_DISTANCE) \
+                          -max_skew $(CTS_MAX_SKEW)
+
+# The SRAM clock pins stay on the register tree under the same bound, so a
+# macro is never clocked more than 0.4 ns apart from the registers at its
+# pins. The 512x64 read path then keeps its margin, and the SRAMs' long hold
+# times are left to repair rather than to a separate macro tree.
+
+# Port budgets count from the built tree, so repair waits for the constraints
+# to be read again in the hook
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(PROJECT_DIR)/flow/clock_repair.tcl
+export FUNCTIONAL_SDC         = $(SDC_FILE)
+
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(MACRO_SLOW_LIBS)
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(MACRO_FAST_LIBS)
+
+# The SRAMs' hold times need margin at the fast corner
 export HOLD_SLACK_MARGIN = 0.1
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+
+# Antennas are repaired after global and after detailed routing
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5

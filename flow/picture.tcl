@@ -1,6 +1,6 @@
 # ==============================================================================
 # picture.tcl
-# Layout picture of a placed DEF
+# Layout picture of a saved stage
 # ==============================================================================
 
 proc read_lines {file} {
@@ -18,4 +18,9 @@ foreach lef [read_lines $::env(PICTURE_MACROS)/lefs.txt] {
 }
 read_def $::env(PICTURE_DEF)
 
-save_image -width 900 $::env(PICTURE_IMAGE)
+# The supply grid and fill would cover the cells and wires below them
+save_image -width 800 \
+  -display_option {{Nets/Power} false} \
+  -display_option {{Nets/Ground} false} \
+  -display_option {{Instances/Physical/Fill cell} false} \
+  $::env(PICTURE_IMAGE)

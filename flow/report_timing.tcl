@@ -1,6 +1,6 @@
 # ==============================================================================
 # report_timing.tcl
-# Placed timing at the slow and fast corners
+# Stage timing at the slow and fast corners
 # ==============================================================================
 
 proc read_lines {file} {
@@ -23,9 +23,20 @@ foreach lib [read_lines $::env(REPORT_MACROS)/fast_libs.txt] {
 }
 
 read_db $::env(REPORT_DATABASE)
+
+# Behind the tree the port delays count from its mean arrival
+set ::clock_tree_built $::env(REPORT_TREE)
 read_sdc $::env(REPORT_SDC)
+if {$::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
 source $platform/setRC.tcl
-estimate_parasitics -placement
+if {$::env(REPORT_PARASITICS) eq "extracted"} {
+  read_spef [file rootname $::env(REPORT_DATABASE)].spef
+} else {
+  estimate_parasitics -$::env(REPORT_PARASITICS)
+}
 
 # ------------------------------------------------------------------------------
 # Setup at the slow corner
@@ -44,5 +55,17 @@ foreach group {clk pclk} {
 
 foreach corner {slow fast} {
   puts "$corner hold worst slack [format %.3f [worst_slack -min -corner $corner]] ns"
+  puts "$corner hold total negative slack [format %.3f [total_negative_slack -min -corner $corner]] ns"
 }
 report_checks -corner fast -path_delay min -group_path_count 5 -format end
+
+# ------------------------------------------------------------------------------
+# Design rules and clock tree
+# ------------------------------------------------------------------------------
+
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+if {$::clock_tree_built} {
+  report_clock_skew -setup -corner slow
+  report_clock_skew -hold -corner fast
+  report_clock_latency -corner slow
+}

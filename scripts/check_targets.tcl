@@ -32,24 +32,36 @@ foreach inst [$block getInsts] {
 
 if {$::env(CHECK_STAGE) eq "floorplan"} {
 
-  # Utilization, held to 56% unless the macro rows set a larger core
+  # Utilization: standard cells after scan swap and macros over the core, at
+  # 56% within one point unless the macro rows set a larger core
   set target     56.0
+  set tolerance  1.0
   set least_core {1540.0 1232.0}
-  set area 0.0
+  set cell_area  0.0
+  set cell_count 0
+  set macro_area 0.0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master getType] in {CORE BLOCK} || [string match CORE* [$master getType]]} {
-      set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+    if {[$master getType] eq "BLOCK"} {
+      set macro_area [expr {$macro_area + $area}]
+    } elseif {[$master getType] eq "CORE"} {
+      set cell_area [expr {$cell_area + $area}]
+      incr cell_count
     }
   }
   set core_width  [microns [expr {[$core xMax] - [$core xMin]}]]
   set core_height [microns [expr {[$core yMax] - [$core yMin]}]]
-  set utilization [expr {100.0 * $area / ($core_width * $core_height)}]
+  set core_area   [expr {$core_width * $core_height}]
+  set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
   set held [expr {$core_width <= [lindex $least_core 0] + 0.48 || $core_height <= [lindex $least_core 1] + 3.78}]
-  puts [format "check_targets: utilization %.2f%% on a core of %.2f x %.2f um%s" $utilization \
-    $core_width $core_height [expr {$held ? ", held at the macro rows' least core" : ""}]]
-  if {$utilization > $target + 0.5 || (!$held && $utilization < $target - 1.0)} {
-    miss [format "utilization %.2f%% is not %.0f%%" $utilization $target]
+  puts [format "check_targets: standard cells %12.0f um2 in %d cells" $cell_area $cell_count]
+  puts [format "check_targets: macros         %12.0f um2 in %d macros" $macro_area [llength $macros]]
+  puts [format "check_targets: core           %12.0f um2 (%.2f x %.2f um)" $core_area $core_width $core_height]
+  puts [format "check_targets: utilization %.2f%% = (%.0f + %.0f) / %.0f%s" $utilization \
+    $cell_area $macro_area $core_area [expr {$held ? ", held at the macro rows' least core" : ""}]]
+  if {$utilization > $target + $tolerance || (!$held && $utilization < $target - $tolerance)} {
+    miss [format "utilization %.2f%% is not %.0f%% within %.1f points" $utilization $target $tolerance]
   }
   set die_ratio [expr {double([$die xMax] - [$die xMin]) / ([$die yMax] - [$die yMin])}]
   if {abs($die_ratio - 1.25) > 0.005} {

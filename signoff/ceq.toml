@@ -7,6 +7,15 @@ include = "signoff/ceq.limits.toml"
 design  = "design.json"
 
 # ------------------------------------------------------------------------------
+# Built files
+# ------------------------------------------------------------------------------
+
+[files]
+synth = "build/flow/synth/ceq.v"
+def   = "build/flow/final.def"
+gds   = "build/flow/final.gds"
+
+# ------------------------------------------------------------------------------
 # Macros
 # ------------------------------------------------------------------------------
 
@@ -66,6 +75,39 @@ hold   = { scan_en = 0, scan_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped after the floorplan and stitched after global placement"
+
+# ------------------------------------------------------------------------------
+# Crossings
+# ------------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "presetn"]
+modes  = ["func"]
+reason = "each reset is asserted asynchronously and released through a two-stage synchronizer in its own domain"
+
+# In scan mode the reset ports drive the flip-flops directly, and they stay
+# inactive while the chains shift.
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "presetn"]
+modes  = ["shift"]
+reason = "scan_mode bypasses the reset synchronizers, and the reset ports stay inactive while the chains shift"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_cfg_sync.cfg_request", "u_apb_regs.cfg_acknowledge", "u_apb_regs.cfg_pending", "u_apb_regs.status_request", "u_status_sync.status_acknowledge"]
+reason = "request, acknowledge and pending flags of the configuration and status handshakes"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb_regs.cfg_buf_delay", "u_apb_regs.cfg_dec_delay", "u_apb_regs.cfg_scale"]
+reason = "configuration transfer register, held from its load until the synchronized acknowledge closes the handshake"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_status_sync.status_copy", "u_status_sync.events_copy", "u_status_sync.update_clocks_copy"]
+reason = "status transfer register, held from its load until the synchronized acknowledge closes the handshake"
 
 # ------------------------------------------------------------------------------
 # Modes
