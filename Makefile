@@ -8,7 +8,7 @@ DESIGN_JSON ?= design.json
 THREADS     ?= 8
 SIGNOFF_OUT ?= build/signoff
 
-.PHONY: all synth floorplan place cts grt route gds ci-flow early pictures signoff signoff-quick
+.PHONY: all synth floorplan place cts grt route gds ci ci-flow early pictures signoff signoff-quick
 
 all: gds
 
@@ -41,6 +41,10 @@ ci-flow: $(BUILD)/checks/withdrawn.log $(BUILD)/checks/flow.log $(BUILD)/checks/
 
 early: $(BUILD)/placed.def
 	signoff run signoff/ceq.toml --early $(BUILD)/placed.def --out build/signoff/early
+
+# The test command of continuous integration
+ci:
+	python3 scripts/ci.py
 
 # ------------------------------------------------------------------------------
 # Sign-off
