@@ -13,6 +13,7 @@ SIGNOFF_OUT ?= build/signoff
 all: gds
 
 include tools/flow.mk
+include handoff.mk
 
 # ------------------------------------------------------------------------------
 # Flow stages
