@@ -207,6 +207,9 @@ $(BUILD)/checks/withdrawn.log: $(BUILD)/macros/macros.mk scripts/check_withdrawn
 # off both designs, and scan_en is held low.
 EQ_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(shell cat $(BUILD)/macros/slow_libs.txt 2>/dev/null)
 
+.PHONY: equivalence
+equivalence: $(BUILD)/eqcheck/report.json
+
 $(BUILD)/eqcheck/report.json: $(BUILD)/gplace.def tools/eqcheck.yaml.in
 	rm -rf $(BUILD)/eqcheck
 	mkdir -p $(BUILD)/eqcheck/in
