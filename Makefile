@@ -38,7 +38,7 @@ gds: place cts grt $(BUILD)/final.gds $(BUILD)/reports/final_timing.txt $(BUILD)
 # ------------------------------------------------------------------------------
 
 ci-flow: $(BUILD)/checks/withdrawn.log $(BUILD)/checks/flow.log $(BUILD)/checks/targets_gplace.log \
-         $(BUILD)/eqcheck/report.json
+         equivalence
 
 early: $(BUILD)/placed.def
 	signoff run signoff/ceq.toml --early $(BUILD)/placed.def --out build/signoff/early

@@ -83,10 +83,10 @@ export CTS_MAX_SKEW     = 0.40
 export CTS_ARGS         = -sink_clustering_size $(CTS_CLUSTER_SIZE) -distance_between_buffers $(CTS_BUF_DISTANCE) \
                           -max_skew $(CTS_MAX_SKEW)
 
-# The SRAM clock pins stay on the register tree under the same bound, so a
-# macro is never clocked more than 0.4 ns apart from the registers at its
-# pins. The 512x64 read path then keeps its margin, and the SRAMs' long hold
-# times are left to repair rather than to a separate macro tree.
+# The SRAM clock pins stay on the register tree under the same skew target,
+# which clocks them slightly ahead of the registers' mean. The 512x64 read
+# path keeps its margin that way, and the SRAMs' long hold times are left to
+# repair rather than to a separate macro tree.
 
 # Port budgets count from the built tree, so repair waits for the constraints
 # to be read again in the hook
