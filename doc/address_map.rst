@@ -31,8 +31,8 @@ Old address     Bank    Word
 1,023           1       511
 ==============  ======  ======
 
-The chip address is the chip position of the port specification modulo
-1,024, so consecutive chips alternate between the banks. The word layout is
+The chip address is the chip position ("kiruna-ceq equalizer: ports and
+registers", section 3.2) modulo 1,024, so consecutive chips alternate between the banks. The word layout is
 unchanged: element *j* in bits 16\ *j* + 15 to 16\ *j*, its in-phase sample in
 the upper byte and its quadrature sample in the lower byte.
 
@@ -42,8 +42,8 @@ the upper byte and its quadrature sample in the lower byte.
 The write of a chip and the twelve lag reads of a period address one bank at a
 time, and only that bank is enabled. The twelve reads of one output walk the
 chip addresses *s*, *s* - 1, ..., *s* - 11 and so alternate between the banks.
-The read pipeline keeps the four clocks of the single macro: read address
-register, macro access, a register at each bank's output pins, the bank
-multiplexer with its register, and the lane operand register. Bank select
-travels with the address through the first three stages and steers the
-multiplexer in the fourth.
+The read pipeline keeps the four clocks of the single macro after the read
+address register. They are the macro access, a register at each bank's output
+pins, the bank multiplexer with its register, and the lane operand register.
+Bank select travels with the address and steers the multiplexer in the third
+clock.

@@ -33,13 +33,13 @@ R2     A one-sided reset during the configuration     serious   Transfer registe
                                                                 reset values like a write.
 R3     A core reset in the middle of a set makes a    serious   After a core reset the north port discards      ``core_reset`` (reset in mid-set),
        path estimate the noise variance of a new set            words up to and including the first             ``north`` (short and long sets)
-                                                                ``pe_last``. A set whose ``pe_last`` is not its
-                                                                97th word is dropped and counted.
+                                                                ``pe_last``. A set whose ``pe_last`` is not
+                                                                its 97th word is dropped and counted.
 R4     Uncleared memories make outputs differ         serious   ``chp_valid`` stays low with zero data until    every run from random memory
        between starts after a core reset                        the first swap and until the buffer delay plus  contents; gate-level runs from
                                                                 12 chips have been written.                     three random starts and all ones
-                                                                                                                (sign-off gate simulation, not run
-                                                                                                                yet)
+                                                                                                                (sign-off gate simulation, 20 of 20
+                                                                                                                passed in run r03)
 R5     The tap-update goal cannot be seen by the      serious   UPDATE_CLOCKS register, read over APB. Goals    every run that completes an update
        testbench, and a goal on the workload alone              on the worst figures over all runs.             prints ``FIGURE tap_update_clocks``
        binds no other run                                                                                       from the register
@@ -65,8 +65,8 @@ R12    Buffer delays near 1,023 wrap the lag-11       minor     Legal range 1 to
        read onto newly written chips                            with ``apb_pslverr``.                           0 and 1,013 refused)
 R13    An all-zero set with zero noise variance       minor     Pivot floor and saturating reciprocal in the    ``apb_zero``, and the engine's unit
        makes the first pivot zero                               model and the RTL.                              check
-R14    The 64x64 macro's VDDARRAY! pins cover only    minor     A Metal5 strap is placed over the top 19 um of  sign-off grid and macros checks (not
-       its top 19 um                                            the macro.                                      run yet)
+R14    The 64x64 macro's VDDARRAY! pins cover only    minor     A Metal5 strap is placed over the top 19 um of  sign-off grid and macros checks
+       its top 19 um                                            the macro.                                      (both passed in run r03)
 R15    With three MAC units a block product takes     minor     Figure corrected in the plan. The block is      UPDATE_CLOCKS figure
        24 clocks, not 21.3                                      built with two units.
 R16    Skew and insertion delay were listed as own    minor     Measured only for the integration notes.        own clock report
@@ -88,9 +88,10 @@ S3     A configuration change in mid-traffic mixes    serious   Decision delay c
        two decision delays in one update, or two                handshake. Buffer delay and scale change only   a slot start, scaling change)
        windows in one chip, or skips a boundary                 at a position. A source jump across a slot
                                                                 start counts as the output boundary.
-S4     An APB access that spans the end of reset      minor     ``apb_pready`` held low one more ``pclk`` after  ``apb_reset`` (access whose setup
-       completes with stale read data and no error              the synchronized release, and read data and     phase falls before the release)
-                                                                error also loaded while ``apb_pready`` is low.
+S4     An APB access that spans the end of reset      minor     ``apb_pready`` held low for one ``pclk`` more   ``apb_reset`` (access whose setup
+       completes with stale read data and no error              after the synchronized release, and read data   phase falls before the release)
+                                                                and error also loaded while ``apb_pready`` is
+                                                                low.
 S5     The 30-clock schedule is not tied to the       serious   The schedule starts with the first complete     ``samples`` (beats at both ends of
        beats, so latency varies with the moment of              chip. The write slot is centred in a window of  the window, overrun and underrun)
        reset and a late chip is lost                            15 early and 14 late clocks. Early extra and

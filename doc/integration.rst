@@ -67,17 +67,19 @@ TopMetal2 straps that cross the block. In OpenROAD's grid generator this is a
 macro grid over the ``ceq`` instance that has only a TopMetal1 to TopMetal2
 connection and no straps of its own.
 
-The requirements allow a static IR drop of 3% per rail for the block. In the
-modem the drops of the top's grid and the block's grid add, so the top and the
-block share that limit. The block's own drop is not measured yet, since the
-sign-off report of this layout was not complete when these notes were written.
+The specification allows a static IR drop of 3% per rail for the block
+("kiruna-ceq equalizer: design specification", section 7). In the modem the
+drops of the top's grid and the block's grid add, so the top and the block
+share that limit. With its supply taken at the TopMetal1 pins, the block's own
+static drop at the workload's power of 51.1 mW is 0.06% on VDD and 0.07% on
+VSS (run r03 of the runs table). The rest of the 3% is left to the top.
 
 5 Hand-off views
 ================
 
 The views are built from the routed database into ``build/handoff`` by
-``make handoff``. The build takes about 12 seconds and does not rerun any
-stage of the layout. The views of the run named in section 1 are listed below.
+``make handoff``, after ``make gds``. It reads the routed database and does not
+rerun any stage of the layout. The views of the run named in section 1 are listed below.
 
 ====================================  ==========  ===================================================
 File                                  Size        Content
@@ -104,11 +106,10 @@ timed tighter in the models than in the block.
 
 The SPEF files are extracted with the kit's OpenRCX pattern rules, which the
 flow itself uses. The kit has one set of these rules, so the three files hold
-the same resistance and capacitance, apart from rounding, and the corners
-differ in their Liberty alone. The kit's separate minimum, nominal and maximum
-rules are not used, because with them the slow setup slack read -8.2 ns where
-the flow's own report gives 1.03 ns. The timing of each session before
-its model was written is given below.
+the nominal resistance and capacitance, and the corners differ in their
+Liberty alone. The sign-off scales that extraction by 1.12 at the slow corner
+and 0.88 at the fast one, so its slack differs from the figures below, which
+were read in the session of each model.
 
 =========  ==================  =================
 Corner     Setup slack (ns)    Hold slack (ns)
@@ -146,24 +147,53 @@ The top's clock tree should reach the block's clock pins early by the block's
 mean insertion delay, as given by the timing model of each corner, so that the
 block's registers are clocked with the top's.
 
-7 Port budgets
-==============
+7 Port budgets and electrical assumptions
+=========================================
 
-Port budgets count from the mean clock arrival at the block's registers. The
-time that the top may take outside the block is given below, from
-"kiruna-ceq equalizer: design specification", section 8. Every minimum delay
-outside the block is 0 ns.
+Port budgets count from the mean clock arrival at the block's registers, and
+are given in "kiruna-ceq equalizer: design specification", section 8. Every
+minimum delay outside the block is 0 ns. In mode ``func`` the scan ports carry
+no data and are timed at half the period of their chain's clock.
 
-===================  ============  ======================================
-Ports                Clock         Budget outside the block
-===================  ============  ======================================
-``smp_*``            clk           input 3.5 ns
-``pe_*``             clk           input and output 3.9 ns
-``chp_*``            clk           output 4.7 ns
-``apb_*``            pclk          input and output 13 ns
-every port           both          10 ns in mode ``shift``
-===================  ============  ======================================
+The constraints assume the drivers and loads below at the ports.
+
+=================================  ====================  ===========
+Ports                              Driver                Load (fF)
+=================================  ====================  ===========
+every input, clocks and resets     ``sg13g2_buf_4``      n/a
+``chp_*``                          n/a                   20
+every other output                 n/a                   10
+=================================  ====================  ===========
 
 The resets ``rst_n`` and ``presetn`` are released through synchronizers in the
 block and are bounded to one core period, with no hold check. ``scan_en`` and
 ``scan_mode`` are held at 0 in mode ``func``.
+
+8 Scan
+======
+
+The block has eight chains, stitched by location. Chains 0 to 6 shift on
+``clk`` and chain 7 on ``pclk``, both at 40 ns in mode ``shift``. No chain
+crosses between the two clocks, so the tester may drive them from separate
+channels with no phase relation. The chain lengths of the routed netlist are
+listed below, from the flow's target check of the placed design. The scan
+shift check passed 128 bits through each of them in run r03.
+
+=======  ======  =============
+Chain    Clock   Flip-flops
+=======  ======  =============
+0        clk     1,073
+1 to 5   clk     1,069 each
+6        clk     1,064
+7        pclk    133
+=======  ======  =============
+
+9 Bring-up
+==========
+
+After every core reset, the power-on reset included, the north port discards
+words up to and including the first ``pe_last``, so the channel estimator
+sends one word with ``pe_last`` before its first set ("kiruna-ceq equalizer:
+ports and registers", section 5.1). ``chp_valid`` stays low until the first
+tap swap and until the buffer delay plus 12 chips have been written since the
+reset (section 4.1 of the same document).

@@ -229,8 +229,10 @@ by two ``clk`` stages. While the core is in reset, and until it has fetched the
 configuration, the west port is closed (beats are ignored), ``pe_ready`` is low,
 ``chp_valid`` is low and the chip ports are zero.
 
-After the release the core fetches the APB configuration (section 7.3). When
-the fetch is complete, the west port opens and ``pe_ready`` rises in the same
+After the release the core fetches the APB configuration (section 7.3). The
+fetch takes at most 8 ``pclk`` cycles plus 8 ``clk`` cycles after the
+synchronized release, or after the APB side's own release if that comes later.
+When the fetch is complete, the west port opens and ``pe_ready`` rises in the same
 cycle. The chip schedule of section 3.2 then starts anew with the first complete
 chip, so both beats of that chip must arrive after the opening. A core reset
 clears the core's copy of the configuration, the chip schedule, the slot count,
@@ -270,22 +272,22 @@ of a value outside the field's legal range. A read with an error returns zero.
 
 The registers are listed below. Byte addresses are on ``apb_paddr``.
 
-=======  ==============  ======  =========  =========================================
-Address  Name            Access  Reset      Contents
-=======  ==============  ======  =========  =========================================
-0x00     ID              RO      0x43455101 block identification
-0x04     BUF_DELAY       RW      64         buffer delay *D* in chips, legal 1 to 1,012
-0x08     DEC_DELAY       RW      11         decision delay in chips, legal 0 to 22
-0x0C     SCALE           RW      8          output scaling *S*, legal 0 to 13
-0x10     STATUS          RO      0          bit 0 taps active, bit 1 shadow complete,
-                                            bit 2 update busy, bit 3 west port open
-0x14     EVENTS          RO      0          bits 7 to 0 completed updates (wrapping),
-                                            15 to 8 dropped sets, 23 to 16 sample
-                                            overruns, 31 to 24 sample underruns
-                                            (each saturating at 255)
-0x18     UPDATE_CLOCKS   RO      0          *U* of the last completed update,
-                                            saturating at 65,535
-=======  ==============  ======  =========  =========================================
+=======  ==============  ======  ==========  =========================================
+Address  Name            Access  Reset       Contents
+=======  ==============  ======  ==========  =========================================
+0x00     ID              RO      0x43455101  block identification
+0x04     BUF_DELAY       RW      64          buffer delay *D* in chips, legal 1 to 1,012
+0x08     DEC_DELAY       RW      11          decision delay in chips, legal 0 to 22
+0x0C     SCALE           RW      8           output scaling *S*, legal 0 to 13
+0x10     STATUS          RO      0           bit 0 taps active, bit 1 shadow complete,
+                                             bit 2 update busy, bit 3 west port open
+0x14     EVENTS          RO      0           bits 7 to 0 completed updates (wrapping),
+                                             15 to 8 dropped sets, 23 to 16 sample
+                                             overruns, 31 to 24 sample underruns
+                                             (each saturating at 255)
+0x18     UPDATE_CLOCKS   RO      0           *U* of the last completed update,
+                                             saturating at 65,535
+=======  ==============  ======  ==========  =========================================
 
 A write to BUF_DELAY, DEC_DELAY or SCALE is legal only when the whole 32-bit
 value lies in the legal range. The buffer-delay range keeps all twelve lag reads
@@ -317,6 +319,6 @@ copied, and an APB reset sets them to zero until the next copy.
 In mode ``shift`` ``scan_en`` and ``scan_mode`` are high, and both clocks run at
 40 ns. Chains 0 to 6 are clocked by ``clk`` and chain 7 by ``pclk``, from
 ``scan_in[i]`` to ``scan_out[i]``. ``scan_mode`` high passes both reset ports
-straight to the flip-flops and makes every clock gate transparent while
-``scan_en`` is high. In mode ``func`` both are held low and ``scan_out`` has no
+straight to the flip-flops, and ``scan_en`` high makes every clock gate
+transparent. In mode ``func`` both are held low and ``scan_out`` has no
 function.

@@ -9,7 +9,8 @@ The block is the chip-level LMMSE equalizer of a two-stream HSPA handset
 modem. It equalizes two receive antennas, each sampled twice per 3.84 Mcps
 chip, for two MIMO streams, and delivers one 10-bit I/Q chip per stream every
 30 clocks of a 115.2 MHz core clock. It is built as one flat level, ``ceq``, on
-IHP SG13G2, with about 30,000 cells and eight single-port SRAM macros. Signals
+IHP SG13G2, with eight single-port SRAM macros. Its size was estimated at about
+30,000 cells, and the measured counts are given in the runs table. Signals
 route on Metal1 to Metal5, the power grid uses Metal5 and TopMetal1, and
 TopMetal2 is left to the modem top.
 
@@ -39,13 +40,16 @@ Ingest                 ``ceq_ingest``              packs the two beats of a chip
                                                    the period's write slot
 Chip buffer            ``ceq_chip_buffer``         two 512x64 banks behind one 1,024-word
                                                    interface, with the four-clock read
-Correlation builder    ``ceq_corr``                takes a north set into the path-estimate
-                                                   memory and forms R[0..11]
+North-port intake      ``ceq_pe_intake``           takes a north set into the path-estimate
+                                                   memory, frames it and counts the update
+Correlation builder    ``ceq_corr``                issues the products of R[0..11] to the
+                                                   MAC array
 Solver                 ``ceq_solver``,             block Levinson recursion for both
                        ``ceq_seq``,                streams, N_MAC complex 16x16 MAC units
                        ``ceq_mac_array``,          shared with the correlation builder, one
-                       ``ceq_cmac``,               reciprocal unit and the block's one
-                       ``ceq_recip``               sequencer
+                       ``ceq_cmac``,               reciprocal unit, the elimination work
+                       ``ceq_recip``,              arrays and the block's one sequencer
+                       ``ceq_work_array``
 Tap store              ``ceq_tap_store``           quantizes the solution to 8-bit I/Q,
                                                    writes the shadow half, swaps the halves
                                                    at an output slot boundary
@@ -53,11 +57,14 @@ FIR lanes              ``ceq_fir``,                four lanes, one per receive e
                        ``ceq_fir_lane``            a combiner that sums, scales, rounds and
                                                    saturates each stream
 Register file          ``ceq_apb_regs``,           APB3 registers on ``pclk`` and the
-                       ``ceq_cfg_sync``            handshakes that carry the configuration
-                                                   to ``clk`` and the status back
+                       ``ceq_cfg_sync``,           handshakes that carry the configuration
+                       ``ceq_status_sync``         to ``clk`` and the status back
+Chip schedule          ``ceq_schedule``            the 30-clock period counter and its
+                                                   slots
 =====================  ==========================  =========================================
 
-N_MAC is 2, a parameter of the package. The requirements accept 2 or 3.
+N_MAC is 2, a parameter of the package. Two or three units are accepted, and
+the sequencer's schedule is written for two.
 
 3 Memories
 ==========
@@ -70,11 +77,11 @@ out, so that a netlist that still names it fails to link.
 Memory                       Macro                                 Size (um)         Contents
 ===========================  ====================================  ================  ==========================
 Chip buffer, banks 0 and 1   ``RM_IHPSG13_1P_512x64_c2_bm_bist``   784.48 x 191.34   1,024 chips
-Path estimates               ``RM_IHPSG13_1P_256x32_c2_bm_bist``   416.64 x 118.78   one set of 97 words
-Correlation lags             ``RM_IHPSG13_1P_256x32_c2_bm_bist``   416.64 x 118.78   R[0..11], 192 words
-Forward predictors           ``RM_IHPSG13_1P_256x32_c2_bm_bist``   416.64 x 118.78   A[1..11], 176 words
-Backward predictors          ``RM_IHPSG13_1P_256x32_c2_bm_bist``   416.64 x 118.78   B[1..11], 176 words
-Solution vectors             ``RM_IHPSG13_1P_256x32_c2_bm_bist``   416.64 x 118.78   X[0..11], both streams
+Path estimates               ``RM_IHPSG13_1P_256x32_c2_bm_bist``   416.64 x 118.78   one set of 97 words, D
+Correlation lags             ``RM_IHPSG13_1P_256x32_c2_bm_bist``   416.64 x 118.78   R[0..11], Q
+Forward predictors           ``RM_IHPSG13_1P_256x32_c2_bm_bist``   416.64 x 118.78   A[1..11], P
+Backward predictors          ``RM_IHPSG13_1P_256x32_c2_bm_bist``   416.64 x 118.78   B[1..11]
+Solution vectors             ``RM_IHPSG13_1P_256x32_c2_bm_bist``   416.64 x 118.78   f[0..11], both streams
 Taps                         ``RM_IHPSG13_1P_64x64_c2_bm_bist``    784.48 x 64.36    two halves of 24 words
 ===========================  ====================================  ================  ==========================
 
@@ -116,9 +123,9 @@ flag, so that a slot without a new set keeps its taps.
 ============
 
 A tap update runs from the handshake of a set's last word to the last shadow
-write, and must take at most 20,000 clocks. One set is in flight at a time:
-``pe_ready`` stays low during the update. The budget for two MAC units is
-below.
+write, and must take at most 20,000 clocks. One set is in flight at a time, so
+``pe_ready`` stays low during the update. The first budget for two MAC units
+is given below.
 
 ===================================================================  ========
 Step                                                                 Clocks
@@ -132,12 +139,14 @@ Quantize and write 24 shadow words in the free tap-store slots        250
 Total                                                                 16,000
 ===================================================================  ========
 
-The reciprocals and drains are serial, so a third MAC unit shortens only the
-block products, to 24 clocks each, for a total of about 13,500. The measured
-clock count of the sequencer is given in the tap arithmetic document.
-The forward and backward updates of order *n* each read the other's old
-blocks, so they walk the pairs (*i*, *n* - *i*) together and overwrite no old
-block before both of its readers have taken it. The accumulate loop (product
+The reciprocals and drains are serial, so a third MAC unit would shorten only
+the block products, to 24 clocks each, for a total of about 13,500. The
+sequencer's own schedule is 16,540 clocks with the tap store always ready
+("kiruna-ceq equalizer: tap arithmetic", section 1), and the testbench reads
+at most 17,069 clocks from UPDATE_CLOCKS over all of its runs (runs table). The
+forward and backward predictor updates of each order read each other's old
+blocks, so they walk the pairs of blocks together and overwrite no old block
+before both of its readers have taken it. The accumulate loop (product
 register, 40-bit adder, accumulator) closes in one clock.
 
 6 Clocks, resets and modes
@@ -200,12 +209,24 @@ stage.
 ===========
 
 The outline is a rectangle 1.25 times as wide as it is high, fixed at RTL
-freeze from the synthesized cell area plus the macro area at 56% starting
-utilization. The plan's 490,000 um2 of cells and 598,136 um2 of macros give a
-core of 1,943,000 um2, or 1,558 x 1,247 um. The macro rows need at least 1,540
-x 1,232 um. Core and die edges lie on whole rows (3.78 um) and sites
-(0.48 um). The measured figures and the outline at freeze are recorded in the
-runs table.
+freeze from the cell area plus the macro area at 56% starting utilization. The
+cell area is counted as scan swap leaves it, with every flip-flop at the size
+of its scan twin. The first estimate of 490,000 um2 of cells with the
+598,136 um2 of macros would give a core of 1,558 x 1,247 um, and the macro
+rows need at least 1,540 x 1,232 um. Core and die edges lie on whole rows (3.78 um) and sites (0.48 um).
+
+The outline at RTL freeze is given below (run r04 of the runs table). The
+synthesized netlist has 48,738 cells with 760,666 um2 of cell area, which scan
+swap and tie cells raise to 891,215 um2.
+
+======================  ========================  ================
+Box                     Size (um)                 Area (um2)
+======================  ========================  ================
+Core                    1,824.00 x 1,459.08       2,661,362
+Die                     1,880.64 x 1,504.44       2,829,310
+======================  ========================  ================
+
+The cells and macros fill 55.96% of the core.
 
 The macros lie in rows that face the logic that reads them. Data flows west to
 east along the south half and north to south through the north half.
@@ -240,7 +261,8 @@ The grid has Metal1 rails, Metal5 horizontal straps, TopMetal1 vertical straps
 and a ring on Metal5 and TopMetal1. Over each SRAM, Metal5 straps cross its
 Metal4 supply pins. On the 64x64 the VDDARRAY! pins cover only the top 19 um
 of the macro, so a strap is placed there. The block's supply pins are on
-TopMetal1, where the modem top joins them from TopMetal2.
+TopMetal1, where the modem top joins them from TopMetal2. The static IR drop
+may be at most 3% of the supply on each rail.
 
 8 Timing
 ========

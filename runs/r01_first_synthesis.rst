@@ -24,7 +24,7 @@ Area, cells alone                      845,607 um2
 Estimated slack at 8.680 ns            +0.20 ns
 =====================================  ==========================
 
-The requirements estimate about 30,000 cells, with the MAC count moving it
+The specification estimates about 30,000 cells, with the MAC count moving it
 most. The block is 1.9 times that. A count of the engine alone, by a second
 synthesis of ``ceq_solver``, gave about 40,600 cells: each complex MAC unit is
 about 10,000 cells, and the two elimination work arrays, held in flip-flops

@@ -45,4 +45,25 @@ which enlarges every flip-flop.
 The reciprocal gets a register between the pivot selection and the
 normalization, and the lane products are registered before the complex sum.
 The core is sized from the scan-swapped cell area, and both utilization checks
-hold the plan's definition: cell and macro area over the core.
+hold the definition of the design specification, section 7, which counts
+cell and macro area over the core.
+
+5 Placements after the fixes
+============================
+
+The engine was first reduced in size (commit 120e536), then the reciprocal's
+pivot, the work-array selects and the MAC products were registered (commit
+2506cee). Each was placed in a build folder of its own with the same flow
+(runs r02a and r02b). Their placed timing at the slow corner is given below.
+
+==========  ======  ===========  ==========  ===========================================
+Run         Cells   Setup (ns)   TNS (ns)    Worst path
+==========  ======  ===========  ==========  ===========================================
+r02a        47,966  -2.011       -27.56      operand slot to the reciprocal's divisor
+r02b        48,746  -0.263       -0.77       MAC operand to a 16x16 product register
+==========  ======  ===========  ==========  ===========================================
+
+A placement of the same changes just before the tap-word write was rewritten
+read +0.199 ns, so the multiplier's margin moved by about 0.5 ns between two
+nearly equal netlists. The clock tree and repair
+then left +1.03 ns at the slow corner in the flow's own report (r03).

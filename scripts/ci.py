@@ -16,7 +16,8 @@ LOGS = ROOT / "build" / "ci"
 # run passes when its verdict is PASS, PARTIAL or OPEN, since OPEN means that
 # every failure stands on the pending list.
 STEPS = [
-    ("function", "signoff run signoff/ceq.toml --only lock,design,bench,mutants --out build/signoff/ci-function"),
+    ("function", "signoff run signoff/ceq.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function"),
+    ("unit_solver", "make unit-solver"),
     ("flow", "make ci-flow"),
     ("placement", "make place"),
     ("early", "make early"),

@@ -74,8 +74,11 @@ def cases():
 
 def build():
     os.makedirs(BUILD, exist_ok=True)
-    command = [
-        "verilator", "--binary", "--timing", "--assert", "-j", "4", "--top-module", "solver_tb",
+    # The make include of the tool layer names the simulator; Verilator's own
+    # command takes the same options.
+    simulator = os.environ.get("SOLVER_SIMULATOR", "verilator").split()
+    command = simulator + [
+        "--binary", "--timing", "--assert", "-j", "4", "--top-module", "solver_tb",
         "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-TIMESCALEMOD", "+define+FUNCTIONAL",
         "--Mdir", os.path.join(BUILD, "obj"), "-o", "solver_tb",
         os.path.join(SRAM, "RM_IHPSG13_1P_core_behavioral_bm_bist.v"),
