@@ -14,6 +14,7 @@ all: gds
 
 include tools/flow.mk
 include handoff.mk
+include tools/unit.mk
 
 # ------------------------------------------------------------------------------
 # Flow stages
