@@ -11,9 +11,8 @@ It runs on ``clk`` at 115.2 MHz and ``pclk`` at 38.4 MHz. The modem top places
 it as a hard macro and must keep its outline and pin placement unchanged. The
 ports are listed in "kiruna-ceq equalizer: ports and registers", section 2.
 
-The figures below were read from the routed database of the last layout run
-(``make gds``, database of 20 December 2026 under ``build/flow``). That layout
-is not signed off yet.
+The figures below were read from the routed database of the signed-off layout
+(``make gds``, runs r03 and r04 of the runs table).
 
 2 Outline
 =========

@@ -19,8 +19,8 @@ r01    ce4b7b3     synthesis  57,473  +0.20 *   n/a       n/a            n/a    
 r02    ce4b7b3     placement  57,473  -5.122    -83.03    -0.715/-0.297  0.099 **  n/a    1,005,612   r02
 r02a   120e536     placement  47,966  -2.011    -27.56    -0.712/-0.296  n/a       n/a    732,723     r02
 r02b   2506cee     placement  48,746  -0.263    -0.77     -0.712/-0.296  n/a       n/a    760,666     r02
-r03    f2316fc     sign-off   48,738  +0.527    0         +0.035         0 ***     0      940,310     r03
-r04    1a9eec9     sign-off   48,738  RECORD_WNS  0         RECORD_HOLD    0 ***     0      940,310     r04
+r03    f2316fc     sign-off   48,738  +0.527    0         +0.035         0 ***     0      940,311     r03
+r04    1a9eec9     sign-off   48,738  +0.527    0         +0.035         0 ***     0      940,311     r04
 =====  ==========  =========  ======  ========  ========  =============  ========  =====  ==========  ======
 
 Commit is that of the project tree, and the RTL of r02b to r04 is that of
