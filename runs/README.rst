@@ -12,16 +12,16 @@ clock tree the clocks are ideal, so hold figures there only show where repair
 will work. Area is the standard-cell area of the netlist at that stage, without
 the 598,136 um2 of macros.
 
-=====  ==========  =========  ======  ========  ========  =============  ========  =====  ==========  ======
-Run    Commit      Stage      Cells   WNS (ns)  TNS (ns)  Hold (ns)      Overflow  DRC    Area (um2)  Record
-=====  ==========  =========  ======  ========  ========  =============  ========  =====  ==========  ======
-r01    ce4b7b3     synthesis  57,473  +0.20 *   n/a       n/a            n/a       n/a    845,607     r01
-r02    ce4b7b3     placement  57,473  -5.122    -83.03    -0.715/-0.297  0.099 **  n/a    1,005,612   r02
-r02a   120e536     placement  47,966  -2.011    -27.56    -0.712/-0.296  n/a       n/a    732,723     r02
-r02b   2506cee     placement  48,746  -0.263    -0.77     -0.712/-0.296  n/a       n/a    760,666     r02
-r03    f2316fc     sign-off   48,738  +0.527    0         +0.035         0 ***     0      940,311     r03
-r04    1a9eec9     sign-off   48,738  +0.527    0         +0.035         0 ***     0      940,311     r04
-=====  ==========  =========  ======  ========  ========  =============  ========  =====  ==========  ======
+====  =======  =========  ======  =========  ========  =============  =========  ===  ==========  ======
+Run   Commit   Stage      Cells   WNS (ns)   TNS (ns)  Hold (ns)      Overflow   DRC  Area (um2)  Record
+====  =======  =========  ======  =========  ========  =============  =========  ===  ==========  ======
+r01   ce4b7b3  synthesis  57,473  +0.20 (a)  n/a       n/a            n/a        n/a  845,607     r01
+r02   ce4b7b3  placement  57,473  -5.122     -83.03    -0.715/-0.297  0.099 (b)  n/a  1,005,612   r02
+r02a  120e536  placement  47,966  -2.011     -27.56    -0.712/-0.296  n/a        n/a  732,723     r02
+r02b  2506cee  placement  48,746  -0.263     -0.77     -0.712/-0.296  n/a        n/a  760,666     r02
+r03   f2316fc  sign-off   48,738  +0.527     0         +0.035         0 (c)      0    940,311     r03
+r04   1a9eec9  sign-off   48,738  +0.527     0         +0.035         0 (c)      0    940,311     r04
+====  =======  =========  ======  =========  ========  =============  =========  ===  ==========  ======
 
 Commit is that of the project tree, and the RTL of r02b to r04 is that of
 commit 2506cee. Cells are those of the synthesized netlist. Area is that of the
@@ -29,11 +29,11 @@ netlist at the stage, or the synthesized one where the stage has no other
 (r01, r02a, r02b). Runs r02a and r02b are placements of the RTL fixes into
 build folders of their own.
 
-\* synthesis's own estimate of the layout, before scan and repair.
+(a) Synthesis's own estimate of the layout, before scan and repair.
 
-\*\* global placement's final overflow.
+(b) Global placement's final overflow.
 
-\*\*\* no gcell edge short of real tracks; 11 edges were over the adjusted
+(c) No gcell edge short of real tracks; 11 edges were over the adjusted
 capacity by 12 tracks in all (r03).
 
 The RTL is frozen at commit 2506cee. The rtl folder has not changed since,
