@@ -18,15 +18,10 @@ The core was sized from the cell area as scan swap leaves it. The clock trees
 were built with sink clusters of 8, 160 um between buffers and a skew target
 of 0.40 ns, and repair followed at the slow and fast corners. The first
 ``make signoff`` stopped before detailed routing, because its gate counted 11
-gcell edges over the adjusted capacity by 12 tracks:
-
-.. code-block:: text
-
-   Metal2          194405         60212           30.97%             0 /  2 /  4
-   Metal3          344646        108466           31.47%             1 /  0 /  6
-   Total          1648907        401622           24.36%             2 /  2 / 12
-   [INFO GRT-9038] Overflow: 12 tracks on 11 gcell edges, 0 edges short of tracks.
-   [INFO GRT-9010] 11 gcell edges exceed the adjusted capacity by 12 tracks; all have free tracks.
+gcell edges over the adjusted capacity, by 12 tracks in all (6 on Metal3, 4 on
+Metal2 and 2 on Metal5), around one spot of the solver band at 97% of what
+detailed routing can fill. The router's report is kept in the tool layer's
+log excerpts (r03_global_route.txt).
 
 Every one of those edges still had free tracks, since the layer adjustments
 only reserve room for the detailed router. A placement density of 0.58 in
