@@ -109,8 +109,8 @@ tap-store slots of each period take shadow writes.
 The schedule starts with the first chip completed after the west port opens,
 and the write slot stands in the middle of the window in which a chip may
 complete, so that beats may arrive 15 clocks early or 14 late. The output of
-each position leaves exactly 50 cycles after the nominal arrival of the
-position's chip, plus 30 cycles for each chip of buffer delay.
+a source chip leaves exactly 30 *D* + 50 cycles after that chip's nominal
+arrival, where *D* is the buffer delay in chips.
 
 Slots are counted on the input stream. Position 0 starts slot 0, a slot is
 2,560 positions, and a ``smp_slot`` marker restarts the count at least 1,024
