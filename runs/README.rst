@@ -21,6 +21,7 @@ r02a  120e536  placement  47,966  -2.011     -27.56    -0.712/-0.296  n/a       
 r02b  2506cee  placement  48,746  -0.263     -0.77     -0.712/-0.296  n/a        n/a  760,666     r02
 r03   f2316fc  sign-off   48,738  +0.527     0         +0.035         0 (c)      0    940,311     r03
 r04   1a9eec9  sign-off   48,738  +0.527     0         +0.035         0 (c)      0    940,311     r04
+r05   efe0942  sign-off   48,738  +0.527     0         +0.035         0 (c)      0    940,311     r05
 ====  =======  =========  ======  =========  ========  =============  =========  ===  ==========  ======
 
 Commit is that of the project tree, and the RTL of r02b to r04 is that of
@@ -48,3 +49,4 @@ failing test).
   of the RTL fixes that followed (r02_first_placement.rst)
 * r03: first routed layout and first whole sign-off (r03_first_signoff.rst)
 * r04: sign-off with its figures recorded at RTL freeze (r04_record.rst)
+* r05: make signoff from a clean checkout (r05_clean_signoff.rst)
