@@ -16,6 +16,7 @@ all: gds
 
 include tools/flow.mk
 include handoff.mk
+include eco.mk
 include tools/unit.mk
 
 # ------------------------------------------------------------------------------
