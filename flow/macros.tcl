@@ -93,12 +93,25 @@ foreach inst $macros {
 # ------------------------------------------------------------------------------
 
 # Each macro keeps 40 um on its three closed sides and none on its pin edge,
-# where the registers at its pins stand
+# where the registers at its pins stand. The halo is a soft blockage owned by
+# the macro, and it is not clipped to the die.
 set halo 40.0
-foreach inst $placed {
-  set_macro_halo -macro_name [$inst getName] -halo [list $halo 0 $halo $halo]
+set halo_dbu [expr {round($halo * $dbu)}]
+foreach inst $macros {
+  set south $halo_dbu
+  set north $halo_dbu
+  switch [$inst getOrient] {
+    R0 - MY   { set south 0 }
+    MX - R180 { set north 0 }
+    default   { error "macros: [$inst getName] is turned [$inst getOrient], which leaves its pin edge on a side" }
+  }
+  set box [$inst getBBox]
+  set blockage [odb::dbBlockage_create $block \
+    [expr {[$box xMin] - $halo_dbu}] [expr {[$box yMin] - $south}] \
+    [expr {[$box xMax] + $halo_dbu}] [expr {[$box yMax] + $north}] $inst]
+  $blockage setSoft
 }
-block_macro_channels
+puts "macros: [llength $macros] soft blockages over the macros and their halos"
 
 # The halos run on across the east mouths of the read and tap channels, so
 # that the wires leaving each channel find free rows
