@@ -3,11 +3,10 @@
 # Metal-only status crossing fix on the routed database
 # ==============================================================================
 
-# The request synchronizer and the acknowledge of the core's status side are
-# stored inverted, so that their reset value of 0 reads as busy. One spare
-# inverter goes ahead of the first stage, and one behind each register whose
-# value the logic reads. Scan data pins stay on the stored values, so the
-# chains shift as before.
+# The core's request synchronizer and acknowledge keep their state through a
+# core reset, and the load of the status copy waits for the end of the reset.
+# Their reset pins move to a spare tie-high cell, and a spare inverter and
+# NOR2 add the core reset to the load condition. Scan pins stay as they are.
 
 set start  $::env(ECO_START)
 set work   $::env(ECO_WORK)
@@ -48,41 +47,54 @@ set stage_1     [find_inst {u_status_sync.u_request_sync.stage_1$_DFF_PP0_}]
 set stage_2     [find_inst {u_status_sync.u_request_sync.stage_2$_DFF_PP0_}]
 set acknowledge [find_inst {u_status_sync.status_acknowledge$_DFF_PP0_}]
 
-set request_net     [[pin_of $stage_1 D] getNet]
+set reset_net       [[pin_of $acknowledge RESET_B] getNet]
 set seen_net        [[pin_of $stage_2 Q] getNet]
 set acknowledge_net [[pin_of $acknowledge Q] getNet]
 
-# Loads that read the value, as against the next register of the chain and
-# the scan data pins, which keep the stored value
-proc logic_loads {net skip} {
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      continue
-    }
-    set pin [[$iterm getMTerm] getName]
-    if {$pin eq "SCD" || [list [$iterm getInst] $pin] in $skip} {
-      continue
-    }
-    lappend loads $iterm
+foreach inst [list $stage_1 $stage_2] {
+  if {[[pin_of $inst RESET_B] getNet] ne $reset_net} {
+    error "eco: [$inst getName] is not on the acknowledge's reset net"
   }
-  if {[llength $loads] == 0} {
-    error "eco: [$net getName] has no load to move"
-  }
-  return $loads
 }
 
-set seen_loads        [logic_loads $seen_net [list [list $acknowledge D]]]
-set acknowledge_loads [logic_loads $acknowledge_net {}]
+# The load condition is a NAND2 of the request seen and the inverted
+# acknowledge
+set load_gate ""
+foreach iterm [$seen_net getITerms] {
+  set inst [$iterm getInst]
+  if {[string match sg13g2_nand2_* [[$inst getMaster] getName]]} {
+    set load_gate $inst
+  }
+}
+if {$load_gate eq ""} {
+  error "eco: no NAND2 reads [$seen_net getName]"
+}
+set load_pin ""
+foreach pin {A B} {
+  set net [[pin_of $load_gate $pin] getNet]
+  if {$net eq $seen_net} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] && [string match sg13g2_inv_* [[$inst getMaster] getName]]
+        && [[[pin_of $inst A] getNet] getName] eq [$acknowledge_net getName]} {
+      set load_pin [pin_of $load_gate $pin]
+    }
+  }
+}
+if {$load_pin eq ""} {
+  error "eco: [$load_gate getName] does not read the inverted acknowledge"
+}
+puts "eco: load condition [$load_gate getName]/[[$load_pin getMTerm] getName] on [[$load_pin getNet] getName]"
 
 # ------------------------------------------------------------------------------
 # Nearest spare cluster of the register file
 # ------------------------------------------------------------------------------
 
-# A cluster holds two inverters; a NOR2 with one input left tied low serves
-# as the third. The datapath's nearest cluster lies 10 um closer, but the
-# input pin of its second inverter sits under another net's Metal2 wire,
-# which the router then moves.
+# The register file's clusters are taken, since the datapath's nearest one
+# has its inverters' input pins under other nets' Metal2 wires, which the
+# router then moves.
 set x_sum 0
 set y_sum 0
 foreach inst [list $stage_1 $stage_2 $acknowledge] {
@@ -108,21 +120,28 @@ foreach inst [$block getInsts] {
 }
 
 set inverters {}
-set nor_gates {}
+set nor_gates  {}
+set tie_highs  {}
 foreach inst [$block getInsts] {
   if {![string match ${best_cluster}_* [$inst getName]]} {
     continue
   }
   switch -glob [[$inst getMaster] getName] {
-    sg13g2_inv_* { lappend inverters $inst }
+    sg13g2_inv_*  { lappend inverters $inst }
     sg13g2_nor2_* { lappend nor_gates $inst }
+    sg13g2_tiehi  { lappend tie_highs $inst }
   }
 }
-set inverters [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $inverters]
-set nor_gates [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $nor_gates]
-if {[llength $inverters] < 2 || [llength $nor_gates] < 1} {
-  error "eco: $best_cluster lacks two inverters and a NOR2"
+set by_name {apply {{a b} {string compare [$a getName] [$b getName]}}}
+set inverters [lsort -command $by_name $inverters]
+set nor_gates [lsort -command $by_name $nor_gates]
+set tie_highs [lsort -command $by_name $tie_highs]
+if {[llength $inverters] < 1 || [llength $nor_gates] < 1 || [llength $tie_highs] < 1} {
+  error "eco: $best_cluster lacks an inverter, a NOR2 or a tie-high cell"
 }
+set inverter [lindex $inverters 0]
+set nor_gate [lindex $nor_gates 0]
+set tie_net  [[pin_of [lindex $tie_highs 0] L_HI] getNet]
 puts [format "eco: cluster %s, %.1f um from the registers" $best_cluster [expr {double($best_distance) / $dbu}]]
 
 # ------------------------------------------------------------------------------
@@ -131,13 +150,13 @@ puts [format "eco: cluster %s, %.1f um from the registers" $best_cluster [expr {
 
 # Spares are held by dont_touch through every repair; the hold is lifted for
 # the rewiring only.
-foreach inst [list {*}[lrange $inverters 0 1] [lindex $nor_gates 0]] {
+foreach inst [list $inverter $nor_gate] {
   $inst setDoNotTouch 0
 }
 
 global_route -start_incremental
 
-set touched [list $request_net $seen_net $acknowledge_net]
+set touched [list $reset_net $acknowledge_net [$load_pin getNet]]
 
 # Takes a spare's input off its tie net onto a signal
 proc spare_input {iterm net} {
@@ -156,7 +175,7 @@ proc spare_input {iterm net} {
   $tie setDoNotTouch $held
 }
 
-# Drives the given loads from a spare's output on a new net
+# A spare's output on a new net, driving the given pins
 proc spare_output {inst pin name loads} {
   upvar touched touched
   set net [odb::dbNet_create [ord::get_db_block] $name]
@@ -167,27 +186,34 @@ proc spare_output {inst pin name loads} {
     $iterm connect $net
   }
   lappend touched $net
+  return $net
 }
 
-# Request into the first stage, inverted
-set inverter [lindex $inverters 0]
-spare_input [pin_of $inverter A] $request_net
-spare_output $inverter Y eco_status_request_n [list [pin_of $stage_1 D]]
+# Registers off the reset, onto the spare tie-high cell
+set held [$tie_net isDoNotTouch]
+$tie_net setDoNotTouch 0
+foreach inst [list $stage_1 $stage_2 $acknowledge] {
+  set iterm [pin_of $inst RESET_B]
+  $iterm disconnect
+  $iterm connect $tie_net
+}
+$tie_net setDoNotTouch $held
+lappend touched $tie_net
 
-# Request seen, back to its true value for the load condition
-set inverter [lindex $inverters 1]
-spare_input [pin_of $inverter A] $seen_net
-spare_output $inverter Y eco_status_request_seen $seen_loads
+# Core reset, active high
+spare_input [pin_of $inverter A] $reset_net
+set core_reset [spare_output $inverter Y eco_status_core_reset {}]
 
-# Acknowledge, back to its true value for the logic and the APB side
-set nor_gate [lindex $nor_gates 0]
+# Acknowledge low and the core out of reset, into the load condition
 spare_input [pin_of $nor_gate A] $acknowledge_net
-spare_output $nor_gate Y eco_status_acknowledge $acknowledge_loads
+spare_input [pin_of $nor_gate B] $core_reset
+spare_output $nor_gate Y eco_status_load_allowed [list $load_pin]
 
-foreach inst [list {*}[lrange $inverters 0 1] $nor_gate] {
+foreach inst [list $inverter $nor_gate] {
   $inst setDoNotTouch 1
   puts "eco: spare [$inst getName] ([[$inst getMaster] getName]) used"
 }
+puts "eco: reset pins of three registers on [$tie_net getName]"
 
 write_db $work/1_rewired.odb
 
