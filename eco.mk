@@ -5,9 +5,6 @@
 
 ECO       ?= build/eco
 ECO_PATCH := eco/status_reset.patch
-ECO_RTL   := $(patsubst rtl/%,$(ECO)/rtl/%,$(RTL_FILES))
-
-.PHONY: eco-rtl
 
 # ------------------------------------------------------------------------------
 # Patched copy of the RTL
@@ -23,3 +20,36 @@ $(ECO)/rtl/patched: $(RTL_FILES) $(ECO_PATCH)
 	cp $(RTL_FILES) $(ECO)/rtl/
 	patch -p1 -d $(ECO) --no-backup-if-mismatch < $(ECO_PATCH)
 	touch $@
+
+# ------------------------------------------------------------------------------
+# Hand-off views of release 1.1
+# ------------------------------------------------------------------------------
+
+ECO_HANDOFF := HANDOFF=build/handoff-1.1 HANDOFF_RESULTS=$(ECO)/orfs/results/ihp-sg13g2/ceq/eco \
+  HANDOFF_DESIGN=eco/design.json HANDOFF_VIEWS=views/1.1 HANDOFF_SIGNOFF=$(SIGNOFF_OUT)/ceq_eco
+
+.PHONY: eco eco-rtl eco-handoff eco-handoff-check eco-handoff-views
+
+eco: $(ECO)/final.def $(ECO)/synth/ceq.v
+
+eco-handoff: $(ECO)/final.def
+	$(MAKE) --no-print-directory handoff $(ECO_HANDOFF) HANDOFF_RUN=$(RUN)
+
+eco-handoff-check:
+	$(MAKE) --no-print-directory handoff-check $(ECO_HANDOFF)
+
+eco-handoff-views:
+	$(MAKE) --no-print-directory handoff-views $(ECO_HANDOFF)
+
+# ------------------------------------------------------------------------------
+# Own checks on the changed layout
+# ------------------------------------------------------------------------------
+
+# The outline and the starting utilization are those of release 1.0
+.PHONY: eco-checks
+
+eco-checks: $(ECO)/final.def
+	$(MAKE) --no-print-directory -f checks/checks.mk check-withdrawn check-read check-scan check-xprop \
+	  check-clocks check-diodes check-views \
+	  FLOW_BUILD=$(ECO) FLOW_RESULTS=$(ECO)/orfs/results/ihp-sg13g2/ceq/eco CHECK_DESIGN=eco/design.json \
+	  CHECK_BUILD=build/checks-1.1 VIEWS_BUNDLE=build/handoff-1.1 CLOCK_SPEF_DIR=build/handoff-1.1/spef

@@ -32,7 +32,7 @@ built     = "build/handoff-1.1/lib/ceq_*.lib"
 [frozen]
 start  = "build/flow/final.def"
 keep   = ["base_layers", "pins", "pin_order", "outline", "clock_tree"]
-reason = "release 1.1 changes only the wiring of three spare cells and the seven nets that they join"
+reason = "release 1.1 changes only the wiring of two spare gates, a spare tie-high cell and three registers' reset pins"
 
 [[goal]]
 figure = "cells_added"
@@ -46,11 +46,12 @@ max    = 0
 figure = "cells_moved"
 max    = 0
 
-# Three nets into the spares' inputs, the three new nets from their outputs,
-# and the tie net that the spares leave
+# The core reset, the acknowledge and the inverted acknowledge, the two new
+# nets from the spares' outputs, the tie-high net that takes the three reset
+# pins, and the two tie-low nets that the spares' inputs leave
 [[goal]]
 figure = "nets_rerouted"
-max    = 7
+max    = 8
 
 # Release 1.0's figures (run r08) less 20 ps
 [[goal]]
