@@ -13,12 +13,19 @@ SRAM_RELEASE  := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 RTL_FILES     := $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
 
 ORFS_RESULTS := $(BUILD)/orfs/results/ihp-sg13g2/ceq/base
+# The skew bound is an option of laypnr's tree builder alone. CTS_ARGS takes
+# the place of the tree's sizes, so they stand in it again; the values are
+# the flow settings'.
+LAYOUT_CTS_ARGS := -sink_clustering_size $$(CTS_CLUSTER_SIZE) -distance_between_buffers $$(CTS_BUF_DISTANCE) \
+  -max_skew $$(CTS_MAX_SKEW)
+
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   WORK_HOME=$(CURDIR)/$(BUILD)/orfs \
   CEQ_BUILD=$(CURDIR)/$(BUILD) \
   OPENROAD_EXE=$$(command -v $(LAYOUT)) \
-  NUM_CORES=$(THREADS)
+  NUM_CORES=$(THREADS) \
+  'CTS_ARGS=$(LAYOUT_CTS_ARGS)'
 
 # ------------------------------------------------------------------------------
 # Content stamps
