@@ -88,12 +88,11 @@ export PRE_RESIZE_TCL = $(PROJECT_DIR)/flow/spares.tcl
 # Liberty's fan-out limit of 8 binds the tree's leaves, and the root needs
 # buffers along its long wires. The skew bound keeps every port register
 # within 0.5 ns of the mean arrival, since the tree spends skew on timing
-# without one. CTS_ARGS replaces the two sizes, so they stand in it again.
+# without one. The tree builder's arguments are made from these three in the
+# flow's tool settings.
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 160
 export CTS_MAX_SKEW     = 0.40
-export CTS_ARGS         = -sink_clustering_size $(CTS_CLUSTER_SIZE) -distance_between_buffers $(CTS_BUF_DISTANCE) \
-                          -max_skew $(CTS_MAX_SKEW)
 
 # The SRAM clock pins stay on the register tree under the same skew target,
 # which clocks them slightly ahead of the registers' mean. The 512x64 read

@@ -67,5 +67,5 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 if {$::clock_tree_built} {
   report_clock_skew -setup -corner slow
   report_clock_skew -hold -corner fast
-  report_clock_latency -corner slow
+  report_clock_latency -scenes slow
 }
