@@ -192,12 +192,13 @@ on ``pe_ready``.
 
 The taps of an update are those that the document "kiruna-ceq equalizer: tap
 arithmetic" gives for the set and the decision delay. They are written as 24
-words, one for each lag and stream. The tap store takes a word only in cycles
-*c*\ :sub:`0` + 30\ *k* + 13 to *c*\ :sub:`0` + 30\ *k* + 18 once the chip
-schedule runs, and in any cycle before it starts. The first word of an update
-is offered in cycle *h* + 16,356, and each later word 8 cycles after the one
-before it was taken. The first word taken clears the shadow-complete flag and
-the last sets it, each from the cycle after the one in which it is taken.
+words, one for each lag and stream. The tap store takes a word in any cycle up
+to and including *c*\ :sub:`0` + 1, and after that only in cycles
+*c*\ :sub:`0` + 30\ *k* + 13 to *c*\ :sub:`0` + 30\ *k* + 18. The first word
+of an update is offered in cycle *h* + 16,356, and each later word 8 cycles
+after the one before it was taken. The first word taken clears the
+shadow-complete flag and the last sets it, each from the cycle after the one
+in which it is taken.
 
 5.3 Slot boundary and swap
 --------------------------
@@ -308,12 +309,66 @@ that starts (section 5.2). Writes that follow each other faster than the
 transfer are all transferred in order or merged, and the last one written is
 the one in force at the end.
 
-STATUS, EVENTS and UPDATE_CLOCKS are copied from the core by a second handshake
-that the APB side repeats. A read returns the core's values of at most 24
-``pclk`` cycles earlier, where only the time in which the core is out of reset
-is counted. While the core is in reset they keep the last values copied. An
-APB reset sets them to zero, and they read zero for at most 24 ``pclk`` cycles
-after its release, counted the same way.
+STATUS, EVENTS and UPDATE_CLOCKS are copied from the core by a second
+four-phase handshake, which the APB side repeats without pause. The APB side
+raises its request when it sees the core's acknowledge low. At the first
+``clk`` edge at which the core sees the request high while its acknowledge is
+low, it loads one set of the three values into a transfer register and raises
+the acknowledge. The APB side takes the transfer register into the three
+registers at the first ``pclk`` edge at which it sees the acknowledge high, and
+drops its request at the same edge. The core drops the acknowledge when it sees
+the request low. The transfer register does not change while the request and
+the acknowledge are both high, so every read returns one set of values that the
+core held in one ``clk`` cycle, never a mix of old and new bits. A read returns
+the core's values of at most 24 ``pclk`` cycles earlier, where only the time in
+which the core is out of reset is counted.
+
+The core's request synchronizer and acknowledge have no reset, so a core reset
+does not interrupt the handshake, and the transfer register has no reset
+either. The core never loads the transfer register while it is in reset, so an
+acknowledge that it raises in that time answers the request with the values
+copied before the reset. A read during a core reset, and after its release
+until the next transfer, returns the last values copied before the reset.
+After power-up, with both resets asserted and ``clk`` running, the core's
+synchronizer and acknowledge follow the APB side's low request within three
+``clk`` cycles. The APB side's request resets low and its acknowledge
+synchronizer resets to busy, so after an APB reset the APB side raises a
+request only once it sees the acknowledge low. An APB reset sets the three
+registers to zero, and they read zero for at most 24 ``pclk`` cycles after its
+release, counted the same way.
+
+The handshake's phases are request rising (request high and not yet answered),
+acknowledge seen (acknowledge high and the register not yet taken), capture
+(the ``pclk`` edge that takes it), return to zero (request low and acknowledge
+still high) and idle (acknowledge low and no new request yet). The outcome of a
+reset of one side alone in each phase is given below.
+
+================  ======================================  ======================================
+Phase             Core reset alone                        APB reset alone
+================  ======================================  ======================================
+Request rising    The acknowledge rises as without the    The request falls and the registers
+                  reset. If that happens while the core   read zero. A load that the core makes
+                  is in reset, no load is made and the    for the request is not taken, because
+                  APB side takes the values copied        the APB side first waits for the
+                  before the reset.                       acknowledge low.
+Acknowledge seen  The acknowledge stays high and the      The transfer is abandoned and the
+                  transfer register keeps the values      registers read zero. The core drops
+                  just loaded, which the APB side takes.  the acknowledge when it sees the
+                                                          request low.
+Capture           The transfer register does not change,  Before the capture edge the outcome is
+                  so the capture edge takes it whole.     that of acknowledge seen. After it the
+                                                          registers read zero.
+Return to zero    The core drops the acknowledge when it  The registers read zero. The next
+                  sees the request low, in reset or not,  request is raised once the APB side
+                  and no load is made.                    sees the acknowledge low.
+Idle              The next request is answered as in      The outcome is that of return to zero.
+                  request rising.
+================  ======================================  ======================================
+
+The core reset is asserted asynchronously. A core reset that starts within the
+setup time of the ``clk`` edge of a load can leave the transfer register with
+part of the new values, which the APB side then takes. This is the one case in
+which a read can return a mix, and it is not covered by a test.
 
 8 Scan
 ======

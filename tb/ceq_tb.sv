@@ -684,7 +684,10 @@ module ceq_tb;
     longint slot;
     if (stream_started == 0) return offered;
     start = stream_start + phase_offset[phase];
-    if (offered < start) return offered;
+
+    // A word offered in c0 or c0 + 1 is still taken at once, ahead of the
+    // first window.
+    if (offered <= start + 1) return offered;
     slot = (offered - start) % CHIP_CLOCKS;
     if (slot < TAKE_FIRST) return offered + TAKE_FIRST - slot;
     if (slot > TAKE_LAST) return offered + CHIP_CLOCKS + TAKE_FIRST - slot;
