@@ -74,7 +74,8 @@
       "+test=apb_zero",
       "+test=extremes",
       "+test=delay_change",
-      "+test=slots"
+      "+test=slots",
+      "+test=shadow_start"
     ]
   },
   "spec": "doc/interface.rst",
