@@ -17,6 +17,9 @@ LOGS = ROOT / "build" / "ci"
 # every failure stands on the pending list.
 STEPS = [
     ("function", "signoff run signoff/ceq.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function"),
+    ("function_1.1", "make eco-rtl && signoff run signoff/ceq_eco.toml --only lock,design,bench --out build/signoff/ci-function-1.1"),
+    ("status", "make test-status"),
+    ("status_release", "make test-status-release"),
     ("unit_solver", "make unit-solver"),
     ("flow", "make ci-flow"),
     ("placement", "make place"),
@@ -47,7 +50,7 @@ def run_step(name, command):
         result = subprocess.run(command, shell=True, cwd=ROOT, stdout=stream, stderr=subprocess.STDOUT)
     text = log.read_text()
     passed = result.returncode == 0
-    if command.startswith("signoff") or name == "early":
+    if "signoff run" in command or name == "early":
         passed = passed and any(verdict in text for verdict in VERDICTS_PASSED)
     return passed, time.time() - start, text
 
