@@ -130,6 +130,38 @@ F9     A buffer added after the diode splits the      minor     Diodes placed af
        unprotected                                              repair, and checked on the final database.
 =====  =============================================  ========  ==============================================  =====================================
 
+Release 1.0 was read once more for functional faults at limits, errors and
+mode changes, from the interface specification and the RTL, and the layout
+scripts were checked against the tool rule. The solver's arithmetic and
+timetable were not traced again. The findings are listed below, and release
+1.1 carries their fixes.
+
+=====  =============================================  ========  ==============================================  =====================================
+Id     Failing case                                   Severity  Fix                                             Covered by
+=====  =============================================  ========  ==============================================  =====================================
+P1     A core reset alone clears the core's status    serious   Release 1.1: the core's request synchronizer    ``make test-status`` (1,268 cases,
+       request synchronizer and acknowledge while               and acknowledge keep their state through a      fails on release 1.0's RTL and on
+       the APB side's request stays high. After the             core reset, and the copy is never loaded in     the reset-to-busy patch, passes on
+       release the core loads the transfer register             reset. A reset of both to busy, tried first,    release 1.1's), bench and gatesim
+       again as the APB side captures it (clk edges             fails when the APB side raises a request in     of release 1.1, its sign-off
+       every 8.68 ns from 0, pclk edges at 2.0,                 the idle phase and takes the forced             (runs r09 and r10)
+       28.04 and 54.08 ns, reset from 12 to 16 ns:              acknowledge as its answer, while the core
+       load at 52.08 ns, capture at 54.08 ns), so a             loads for that request after its release
+       status read can mix old and new bits.                    (52 of 1,268 cases). Made metal-only with a
+                                                                spare tie-high cell, inverter and NOR2.
+P2     The tap store takes a shadow word in c0 and    minor     Specification corrected: words are taken in     bench run ``shadow_start`` (fails
+       c0 + 1, since the write-slot flag leaves                 any cycle up to and including c0 + 1. The       with the earlier bench model), all
+       reset at 1 and clears one cycle after the                bench's model of the write windows agrees. The  runs on both releases
+       first chip. The specification allowed writes             hardware is unchanged.
+       only before the schedule starts, so a model
+       from it predicts UPDATE_CLOCKS 12 too high.
+P3     The macro script called the router's own       minor     Soft blockages written by OpenROAD's database   routed DEF rebuilt byte-identical
+       command ``block_macro_channels`` outside                 calls. The search for others found the tree     to release 1.0's (sha256
+       the tools folder                                         builder's own skew option in the flow settings  951387cc...), record r09
+                                                                (moved into the tools folder) and an older
+                                                                option of a report command (changed).
+=====  =============================================  ========  ==============================================  =====================================
+
 3 Weaknesses of the checks
 ==========================
 
@@ -211,5 +243,9 @@ W12    Port b of both work arrays reads words 0 to    weakness  None in the froz
        at 0 there survives)                                     um2) in the P array and 309 cells with 10
                                                                 flip-flops (3,634 um2) in the Q array, by a
                                                                 synthesis of the module alone.
+W13    A core reset asserted within the setup time    weakness  None. The reset is asserted asynchronously, as  not covered; the status test keeps
+       of the clk edge of a status load can leave               in release 1.0, and the interface               reset edges 0.1 ns or more from
+       part of the transfer register loaded, and the            specification states the case.                  clock edges
+       APB side takes the mix
 =====  =============================================  ========  ==============================================  =====================================
 
