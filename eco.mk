@@ -30,7 +30,7 @@ ECO_HANDOFF := HANDOFF=build/handoff-1.1 HANDOFF_RESULTS=$(ECO)/orfs/results/ihp
 
 .PHONY: eco eco-rtl eco-handoff eco-handoff-check eco-handoff-views
 
-eco: $(ECO)/final.def $(ECO)/synth/ceq.v
+eco: $(ECO)/final.def $(ECO)/synth/ceq.v $(ECO)/ceq_routed.png $(ECO)/ceq_change.png
 
 eco-handoff: $(ECO)/final.def
 	$(MAKE) --no-print-directory handoff $(ECO_HANDOFF) HANDOFF_RUN=$(RUN)
@@ -53,3 +53,24 @@ eco-checks: $(ECO)/final.def
 	  check-clocks check-diodes check-views \
 	  FLOW_BUILD=$(ECO) FLOW_RESULTS=$(ECO)/orfs/results/ihp-sg13g2/ceq/eco CHECK_DESIGN=eco/design.json \
 	  CHECK_BUILD=build/checks-1.1 VIEWS_BUNDLE=build/handoff-1.1 CLOCK_SPEF_DIR=build/handoff-1.1/spef
+
+# ------------------------------------------------------------------------------
+# Pictures
+# ------------------------------------------------------------------------------
+
+# The whole block, and the area of the change with only its rerouted nets
+.PHONY: eco-pictures
+
+eco-pictures: $(ECO)/ceq_routed.png $(ECO)/ceq_change.png
+
+$(ECO)/ceq_routed.png: $(ECO)/final.def flow/picture.tcl
+	PICTURE_MACROS=$(BUILD)/macros PICTURE_DEF=$(ECO)/final.def PICTURE_IMAGE=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -exit flow/picture.tcl > $(ECO)/picture_routed.log 2>&1
+	convert $@ -colors 32 $@
+
+$(ECO)/ceq_change.png: $(ECO)/final.def flow/picture.tcl
+	PICTURE_MACROS=$(BUILD)/macros PICTURE_DEF=$(ECO)/final.def PICTURE_IMAGE=$@ QT_QPA_PLATFORM=offscreen \
+	  PICTURE_AREA="820 20 1010 150" \
+	  PICTURE_NETS="$$(sed -n 's/^eco: net \([^ ]*\) .*rerouted$$/\1/p' $(ECO)/steps/eco.log)" \
+	  openroad -no_init -no_splash -exit flow/picture.tcl > $(ECO)/picture_change.log 2>&1
+	convert $@ -colors 32 $@
