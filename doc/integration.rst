@@ -480,7 +480,63 @@ fast     model    func    3.2926       3.2968      0.0743      0.0753
 The block's worst hold slack is 0.067 ns, at the fast corner, on the path from
 ``u_solver.shadow_valid`` into the scan data pin of ``u_schedule.shadow_slot``.
 
-11 Not checked
+11 Release 1.1
+==============
+
+11.1 Change
+-----------
+
+Release 1.1 corrects the status transfer from the core to the APB side, which
+a core reset alone could tear in release 1.0 (review table, P1). The core's
+request synchronizer and acknowledge now keep their state through a core
+reset, and the status copy is not loaded while the core is in reset ("kiruna-ceq
+equalizer: ports and registers", section 7.3). Nothing else of the function
+changes, and the ports, registers and reset values are those of release 1.0.
+
+The change is metal-only on release 1.0's routed database. The reset pins of
+the three registers move to a spare tie-high cell, and a spare inverter and a
+spare NOR2 of the register file's nearest cluster add the core reset to the
+load condition of the copy. No cell is added, removed, resized or moved, and
+8 nets are rerouted, with wires on Metal2 to Metal5 and via landings on
+Metal1. The spares put to use are listed
+below.
+
+=============================  =================  ==================================================
+Spare                          Cell               Use
+=============================  =================  ==================================================
+``spare_apb_00_tie_high_4``    ``sg13g2_tiehi``   holds the reset pins of the request synchronizer's
+                                                  two stages and of the acknowledge high
+``spare_apb_00_0_inv_1``       ``sg13g2_inv_1``   inverts the core reset
+``spare_apb_00_5_nor2_1``      ``sg13g2_nor2_1``  acknowledge low and core out of reset, into the
+                                                  load condition
+=============================  =================  ==================================================
+
+11.2 What the top takes again
+-----------------------------
+
+The outline, the pins, their order and the abstract are those of release 1.0,
+and so are the cells, their places and the fill, which give every layer below
+Metal1. The clock trees are unchanged. The top replaces
+the views listed below and keeps the rest.
+
+=======================  ===================================================================
+View                     Change
+=======================  ===================================================================
+Abstract                 none; ``views/1.1/ceq.lef`` equals ``views/ceq.lef``
+Netlist                  three reset pins tied, two spare gates joined; for LVS and
+                         equivalence against the patched RTL
+Timing models            ``views/1.1/``; port arcs within 1 ps of release 1.0's
+Parasitics               extracted again; 8 nets differ
+GDS and DEF              wires, vias and via landings of the 8 nets, Metal1 to Metal5
+Constraints              none
+=======================  ===================================================================
+
+``make eco`` builds release 1.1 from release 1.0's database, and ``make
+eco-handoff`` writes its bundle into ``build/handoff-1.1``, with the same files
+as section 10.1. Release 1.1 is signed off by its own configuration, which holds
+its layout to release 1.0's for the base layers, the pins and the clock trees.
+
+12 Not checked
 ==============
 
 The following were not checked at the block level. They rest with the top or

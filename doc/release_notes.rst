@@ -2,7 +2,41 @@
 kiruna-ceq equalizer: release notes
 ===========================================
 
-1 Release 1.0
+1 Release 1.1
+=============
+
+Release 1.1 is release 1.0 with one functional fix, made as a metal-only
+change on release 1.0's routed database. A core reset alone could tear the
+status transfer, so that a read of STATUS, EVENTS or UPDATE_CLOCKS returned a
+mix of old and new bits (review table, P1). In release 1.1 the core's request
+synchronizer and acknowledge keep their state through a core reset, and the
+status copy is not loaded while the core is in reset. The change uses a spare
+tie-high cell, a spare inverter and a spare NOR2, adds, removes and moves no
+cell, and reroutes 8 nets. The outline, the pins, the abstract, the cells and
+their places, the fill and the clock trees are those of release 1.0.
+
+The RTL change is the patch ``eco/status_reset.patch``, which ``make``
+applies to a copy of the RTL, while ``rtl/`` stays at release 1.0 so that
+``make`` rebuilds release 1.0's database. ``make eco`` runs the change
+(``eco/status_eco.tcl``) on that database, and ``make eco-handoff`` writes
+release 1.1's bundle. Its abstract and timing models are committed under
+``views/1.1/``, beside release 1.0's. Release 1.1 is signed off by its own
+configuration, ``signoff/ceq_eco.toml``, with the same limits, the patched RTL,
+a frozen table against release 1.0's routed DEF and goals of its own (no cell
+added, removed or moved, at most 8 nets rerouted, setup slack at least
+0.590 ns and hold slack at least 0.047 ns). The runs that sign off both
+releases are named in the runs table.
+
+The interface specification also corrects P2: the tap store takes a shadow
+word in any cycle up to and including c0 + 1, which the hardware of both
+releases does. The testbench's model agrees, and a new bench run
+(``shadow_start``) covers it.
+
+For the top, release 1.1 replaces the netlist, the timing models, the
+parasitics, the DEF and the GDS, and keeps the abstract and the constraints
+("kiruna-ceq equalizer: integration notes", section 11).
+
+2 Release 1.0
 =============
 
 Release 1.0 is the block ``ceq`` as signed off and handed to the modem top:
@@ -14,7 +48,7 @@ commit ccef1eb, which gave SIGNOFF PASS with nothing open. Run r07, from
 commit ec0a19e with the same layout, recorded the sign-off's figures and ran
 the DRC deck with its extra rules.
 
-2 Views
+3 Views
 =======
 
 ``make handoff`` writes the views below from the routed database into
@@ -39,7 +73,7 @@ Parasitics               ``spef/ceq_slow.spef``, ``spef/ceq_typical.spef``,
 How the top uses each view is given in "kiruna-ceq equalizer: integration
 notes", section 10.
 
-3 Changes since the first sign-off
+4 Changes since the first sign-off
 ==================================
 
 The changes since run r05 are listed below.
@@ -57,10 +91,17 @@ The changes since run r05 are listed below.
 * The hand-off bundle stands alone, with parasitics and models extracted as
   the sign-off times each corner, and an abstract with antenna data.
 
-4 Known limitations
+5 Known limitations
 ===================
 
-The following are known and open in release 1.0.
+The following are known and open in releases 1.0 and 1.1, except where a
+release is named.
+
+* Release 1.0 only: a core reset alone can tear a status read (review table,
+  P1). Release 1.1 fixes it.
+* Release 1.1, as release 1.0: a core reset asserted within the setup time of
+  the ``clk`` edge of a status load can leave the status copy partly loaded
+  (review table, W13). No test covers it.
 
 * The block has 48,738 synthesized cells against the estimate of about
   30,000, most of the excess in the tap-update engine.

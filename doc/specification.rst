@@ -193,8 +193,13 @@ seen while the acknowledge is low, so an APB reset can never change it while
 the core samples it. The core's acknowledge synchronizer resets to busy, and
 after a reset the core waits to see the acknowledge low before its first
 request, so it never takes a transfer register loaded for an earlier request.
-Status crosses back by the same handshake, started by the APB side. No other
-signal crosses between the clocks.
+Status crosses back by the same handshake, started by the APB side, into a
+``clk`` transfer register without reset. From release 1.1 the core's request
+synchronizer and acknowledge of this handshake have no reset, so a core reset
+alone never breaks it, and the core does not load the transfer register while
+it is in reset. In release 1.0 both reset to 0, and a core reset could make the
+core load the register again as the APB side took it. No other signal crosses
+between the clocks.
 
 6.4 Modes
 ---------
@@ -329,6 +334,11 @@ through every repair step. A change that puts a spare flip-flop to use must
 also join its scan input and output into a chain of its clock, its scan enable
 to ``scan_en`` and its reset to the domain's reset, all in metal, so that the
 design stays fully scanned.
+
+Release 1.1 uses three spares of the register file's cluster nearest to the
+status registers (``spare_apb_00``): its tie-high cell, one inverter and one
+NOR2. The cluster keeps one inverter, the buffer, two NAND2, one NOR2 and the
+rest of its gates, tie cells and flip-flops for later changes.
 
 7.2 Antenna protection at the edge
 ----------------------------------
