@@ -16,3 +16,20 @@ ceq,setup_slack_ns,0.609822
 ceq,synth_cells,48738
 ceq,timed_endpoints,33622
 ceq,wire_length_um,3.0223e+06
+ceq_eco,bench_chip_interval_clocks,30
+ceq_eco,bench_chip_latency_clocks,1970
+ceq_eco,bench_tap_update_clocks,17062
+ceq_eco,cell_area_um2,947496
+ceq_eco,chip_latency_clocks,1970
+ceq_eco,core_area_um2,2.66136e+06
+ceq_eco,die_area_um2,2.82931e+06
+ceq_eco,excepted_endpoints,2540
+ceq_eco,exceptions,16
+ceq_eco,hold_slack_ns,0.067191
+ceq_eco,max_delays_ns,8.68
+ceq_eco,period_ns,8.68
+ceq_eco,power_mw,49.9984
+ceq_eco,setup_slack_ns,0.609822
+ceq_eco,synth_cells,48817
+ceq_eco,timed_endpoints,33616
+ceq_eco,wire_length_um,3.02266e+06
