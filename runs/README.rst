@@ -25,6 +25,7 @@ r05   efe0942  sign-off   48,738  0       +0.527     0         +0.035         12
 r06   32ce087  sign-off   48,738  484     +0.610     0         +0.067         0          n/a (d)  947,500     r06
 r07   ec0a19e  sign-off   48,738  484     +0.610     0         +0.067         0          0        947,496     r07
 r08   ccef1eb  release    48,738  484     +0.610     0         +0.067         0          0 (e)    947,496     r08
+r09   4e483a3  ECO        48,817  484     +0.610     0         +0.067         n/a (f)    0        947,496     r09
 ====  =======  =========  ======  ======  =========  ========  =============  =========  =======  ==========  ======
 
 Commit is that of the project tree, and the RTL of r02b to r04 is that of
@@ -51,6 +52,13 @@ DRC (r06 record).
 (e) Without the DRC deck's extra rules, which a release of over 10,000 cells
 leaves out and r07 passed on the same layout.
 
+(f) Release 1.1's metal-only change on release 1.0's routed database, with
+the sign-off of its own configuration. Cells are those of the patched RTL's
+synthesis, which the equivalence check compares with the layout. The layout
+keeps every cell of release 1.0, and 3 of the spares are put to use. The
+incremental global route of the 8 changed nets prints no congestion table,
+and the detailed route after it ended with no violation.
+
 The RTL is frozen at commit 2506cee. The rtl folder has not changed since,
 and every later RTL change names its reason (a report, a review finding or a
 failing test).
@@ -70,3 +78,6 @@ failing test).
   paths and clock report (r07_signoff.rst)
 * r08: the release run of release 1.0, with the worst paths, the clock report
   and the layout (r08_release.rst)
+* r09: release 1.1, the status crossing change made metal-only on release
+  1.0's database, with the failing and passing status tests, the spares and
+  nets used and the sign-off of its own configuration (r09_status_eco.rst)
