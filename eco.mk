@@ -45,10 +45,17 @@ eco-handoff-views:
 # Own checks on the changed layout
 # ------------------------------------------------------------------------------
 
-# The outline and the starting utilization are those of release 1.0
-.PHONY: eco-checks
+# The outline and the starting utilization are those of release 1.0, and the
+# abstract built for release 1.1 must equal release 1.0's byte for byte
+.PHONY: eco-checks eco-check-abstract
 
-eco-checks: $(ECO)/final.def
+ECO_ABSTRACT ?= build/handoff-1.1/lef/ceq.lef
+
+eco-check-abstract:
+	cmp views/ceq.lef $(ECO_ABSTRACT)
+	@echo "ABSTRACT PASS: release 1.1's abstract equals release 1.0's"
+
+eco-checks: $(ECO)/final.def eco-check-abstract
 	$(MAKE) --no-print-directory -f checks/checks.mk check-withdrawn check-read check-scan check-xprop \
 	  check-clocks check-diodes check-views \
 	  FLOW_BUILD=$(ECO) FLOW_RESULTS=$(ECO)/orfs/results/ihp-sg13g2/ceq/eco CHECK_DESIGN=eco/design.json \
