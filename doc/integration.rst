@@ -533,7 +533,11 @@ Constraints              none
 
 ``make eco`` builds release 1.1 from release 1.0's database, and ``make
 eco-handoff`` writes its bundle into ``build/handoff-1.1``, with the same files
-as section 10.1. Release 1.1 is signed off by its own configuration, which holds
+as section 10.1. The bundle's timing comparison passed its 9 comparisons in
+run r10, within 4.2 ps of the sign-off, with the figures of section 10.3
+except in mode ``shift``. There the worst setup path now runs from ``rst_n``
+through the new load condition into the status copy, and its slack at the
+slow corner is 4.808 ns (4.915 ns in release 1.0). Release 1.1 is signed off by its own configuration, which holds
 its layout to release 1.0's for the base layers, the pins and the clock trees.
 
 12 Not checked

@@ -24,8 +24,11 @@ release 1.1's bundle. Its abstract and timing models are committed under
 configuration, ``signoff/ceq_eco.toml``, with the same limits, the patched RTL,
 a frozen table against release 1.0's routed DEF and goals of its own (no cell
 added, removed or moved, at most 8 nets rerouted, setup slack at least
-0.590 ns and hold slack at least 0.047 ns). The runs that sign off both
-releases are named in the runs table.
+0.590 ns and hold slack at least 0.047 ns). Release 1.1 was signed off by
+run r10 of the runs table, ``make signoff SIGNOFF_FLAGS=--release`` from a
+clean checkout of commit 10701e0, which gave SIGNOFF PASS with nothing open
+for both releases' configurations. Run r09 recorded release 1.1's figures and
+ran the DRC deck with its extra rules on the same layout.
 
 The interface specification also corrects P2: the tap store takes a shadow
 word in any cycle up to and including c0 + 1, which the hardware of both

@@ -26,6 +26,7 @@ r06   32ce087  sign-off   48,738  484     +0.610     0         +0.067         0 
 r07   ec0a19e  sign-off   48,738  484     +0.610     0         +0.067         0          0        947,496     r07
 r08   ccef1eb  release    48,738  484     +0.610     0         +0.067         0          0 (e)    947,496     r08
 r09   4e483a3  ECO        48,817  484     +0.610     0         +0.067         n/a (f)    0        947,496     r09
+r10   10701e0  release    48,817  484     +0.610     0         +0.067         n/a (f)    0 (e)    947,496     r10
 ====  =======  =========  ======  ======  =========  ========  =============  =========  =======  ==========  ======
 
 Commit is that of the project tree, and the RTL of r02b to r04 is that of
@@ -51,6 +52,11 @@ DRC (r06 record).
 
 (e) Without the DRC deck's extra rules, which a release of over 10,000 cells
 leaves out and r07 passed on the same layout.
+
+Run r10 signs off both releases from one clean checkout. Its row gives
+release 1.1's cells and figures; release 1.0's layout in it has 48,738 cells
+and the figures of r08, and its global route ended with no edge over the
+adjusted capacity.
 
 (f) Release 1.1's metal-only change on release 1.0's routed database, with
 the sign-off of its own configuration. Cells are those of the patched RTL's
@@ -81,3 +87,5 @@ failing test).
 * r09: release 1.1, the status crossing change made metal-only on release
   1.0's database, with the failing and passing status tests, the spares and
   nets used and the sign-off of its own configuration (r09_status_eco.rst)
+* r10: the release run of release 1.1, make signoff from a clean checkout
+  with both releases' configurations (r10_release.rst)
