@@ -83,11 +83,25 @@ check-scan: $(CHECK_BUILD)/cell_models.f
 # Unknown outputs after reset
 # ------------------------------------------------------------------------------
 
+# XPROP_EXPECT=P4 runs a netlist that must show P4 instead: it passes only when
+# the simulation reaches its verdict, with unknown status reads while the core
+# is held in reset and no unknown output but status reads.
+XPROP_EXPECT ?=
+
 check-xprop: $(CHECK_BUILD)/cell_models.f
 	@mkdir -p $(CHECK_BUILD)/xprop
+ifeq ($(XPROP_EXPECT),)
 	$(call check_simulate,xprop_tb,$(XPROP_NETLIST) checks/xprop_tb.sv,+clocks=$(XPROP_CLOCKS),$(CHECK_BUILD)/xprop/xprop.log) \
 	  || { tail -12 $(CHECK_BUILD)/xprop/xprop.log; exit 1; }
 	grep "^XPROP PASS" $(CHECK_BUILD)/xprop/xprop.log
+else ifeq ($(XPROP_EXPECT),P4)
+	$(call check_simulate,xprop_tb,$(XPROP_NETLIST) checks/xprop_tb.sv,+clocks=$(XPROP_CLOCKS),$(CHECK_BUILD)/xprop/xprop.log) \
+	  && { echo "XPROP: P4 not shown, the netlist passed"; exit 1; } || true
+	grep -E "XPROP FAIL: .*, [1-9][0-9]* in status reads while the core is held in reset, [0-9]+ in later status reads and 0 elsewhere$$" \
+	  $(CHECK_BUILD)/xprop/xprop.log || { tail -12 $(CHECK_BUILD)/xprop/xprop.log; echo "XPROP: P4 not shown"; exit 1; }
+else
+	$(error XPROP_EXPECT=$(XPROP_EXPECT) names no known fault)
+endif
 
 # ------------------------------------------------------------------------------
 # Chip-buffer read stages

@@ -1,6 +1,6 @@
 // =============================================================================
 // xprop_tb.sv
-// Unknown outputs of the netlist after both resets
+// Unknown outputs of the netlist after each reset
 // =============================================================================
 
 `timescale 1ns/1ps
@@ -9,6 +9,10 @@ module xprop_tb;
 
   localparam real CLK_NS  = 8.680;
   localparam real PCLK_NS = 26.04;
+
+  // The core is held this long after the APB release, as a top that
+  // configures the block before it enables the core
+  localparam int HOLD_PCLK = 16;
 
   // Ports
   logic        clk         = 1'b0;
@@ -57,8 +61,11 @@ module xprop_tb;
   int   core_cycles;
   int   apb_cycles;
   int   unknown_count;
+  int   held_unknown_count;
+  int   status_unknown_count;
   int   chips;
   int   reads;
+  int   held_reads;
   int   chip_clocks;
   int   pe_words;
 
@@ -88,7 +95,18 @@ module xprop_tb;
       if ($isunknown(apb_pslverr)) report_unknown("apb_pslverr");
       if (apb_psel && apb_penable && !apb_pwrite && apb_pready === 1'b1) begin
         reads++;
-        if ($isunknown(apb_prdata)) report_unknown("apb_prdata");
+        if (rst_n === 1'b0) begin
+          held_reads++;
+        end
+        if ($isunknown(apb_prdata)) begin
+          if (rst_n === 1'b0) begin
+            report_unknown($sformatf("apb_prdata of a read of 0x%02h while the core is held in reset", apb_paddr));
+            held_unknown_count++;
+          end else begin
+            report_unknown($sformatf("apb_prdata of a read of 0x%02h", apb_paddr));
+            status_unknown_count += apb_paddr inside {8'h10, 8'h14, 8'h18};
+          end
+        end
       end
     end
   end
@@ -165,13 +183,28 @@ module xprop_tb;
       clocks = 60000;
     end
 
-    // Both resets act with their clocks running, then release apart
+    // Both resets act with their clocks running. The APB side is released
+    // first and reads the status while the core is held.
     repeat (4) @(posedge pclk);
     #1 presetn = 1'b1;
-    repeat (7) @(posedge clk);
-    #1 rst_n = 1'b1;
-    @(posedge clk);
     watching = 1'b1;
+    fork
+      begin
+        repeat (HOLD_PCLK) @(posedge pclk);
+        @(posedge clk);
+        #1 rst_n = 1'b1;
+      end
+      while (rst_n !== 1'b1) begin
+        for (int address = 'h10; address <= 'h18 && rst_n !== 1'b1; address += 4) begin
+          apb_access(1'b0, 8'(address), '0);
+        end
+      end
+    join
+
+    // Status again from the first cycles after the core's release
+    for (int address = 'h10; address <= 'h18; address += 4) begin
+      apb_access(1'b0, 8'(address), '0);
+    end
 
     // Every register, one illegal write and a short buffer delay
     for (int address = 0; address <= 'h1C; address += 4) begin
@@ -188,14 +221,15 @@ module xprop_tb;
 
     // Result
     if (unknown_count != 0) begin
-      $error("XPROP FAIL: %0d unknown outputs in %0d clk and %0d pclk cycles after both resets",
-             unknown_count, core_cycles, apb_cycles);
-    end else if (chips == 0 || reads == 0) begin
-      $error("XPROP FAIL: data outputs unchecked, %0d chips and %0d reads valid in %0d clk cycles",
-             chips, reads, core_cycles);
+      $error("XPROP FAIL: %0d unknown outputs in %0d clk and %0d pclk cycles after the APB release, %0d in status reads while the core is held in reset, %0d in later status reads and %0d elsewhere",
+             unknown_count, core_cycles, apb_cycles, held_unknown_count, status_unknown_count,
+             unknown_count - held_unknown_count - status_unknown_count);
+    end else if (chips == 0 || reads == 0 || held_reads == 0) begin
+      $error("XPROP FAIL: data outputs unchecked, %0d chips, %0d reads and %0d reads with the core held in %0d clk cycles",
+             chips, reads, held_reads, core_cycles);
     end else begin
-      $display("XPROP PASS: outputs known for %0d clk and %0d pclk cycles after both resets, %0d reads, %0d words taken, %0d chips",
-               core_cycles, apb_cycles, reads, pe_words, chips);
+      $display("XPROP PASS: outputs known for %0d clk and %0d pclk cycles after the APB release, %0d reads (%0d with the core held in reset), %0d words taken, %0d chips",
+               core_cycles, apb_cycles, reads, held_reads, pe_words, chips);
     end
     $finish;
   end
