@@ -57,28 +57,35 @@ ci:
 # ------------------------------------------------------------------------------
 
 # The whole sign-off runs in both modes at every corner, then the project's own
-# checks run on the same layout, and either failing fails the target
+# checks run on the same layout, and either failing fails the target.
 # The hand-off views are built first, since the sign-off holds the committed
 # ones equal to them. The bundle's timing is then compared with the
 # sign-off's report. SIGNOFF_FLAGS may add --release or --record, and RUN
 # names the run in the bundles' manifests. Release 1.0 is signed off first,
-# then release 1.1, the metal-only change made on its routed database.
-signoff: gds eco
+# then releases 1.1 and 1.2, each a metal-only change on the one before.
+signoff: gds eco eco-1.2
 	@mkdir -p $(SIGNOFF_OUT)
-	$(MAKE) --no-print-directory handoff HANDOFF_RUN=$(RUN)
+	$(MAKE) --no-print-directory handoff-1.0 RUN=$(RUN)
 	signoff run signoff/ceq.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/ceq > $(SIGNOFF_OUT)/ceq.log 2>&1; \
 	  echo $$? > $(SIGNOFF_OUT)/ceq.status
 	tail -3 $(SIGNOFF_OUT)/ceq.log
 	$(MAKE) --no-print-directory -f checks/checks.mk checks FLOW_BUILD=$(BUILD)
-	$(MAKE) --no-print-directory handoff-check HANDOFF_SIGNOFF=$(SIGNOFF_OUT)/ceq
-	$(MAKE) --no-print-directory eco-handoff RUN=$(RUN)
+	$(MAKE) --no-print-directory handoff-1.0-check
+	$(MAKE) --no-print-directory handoff-1.1 RUN=$(RUN)
 	signoff run signoff/ceq_eco.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/ceq_eco > $(SIGNOFF_OUT)/ceq_eco.log 2>&1; \
 	  echo $$? > $(SIGNOFF_OUT)/ceq_eco.status
 	tail -3 $(SIGNOFF_OUT)/ceq_eco.log
 	$(MAKE) --no-print-directory eco-checks
-	$(MAKE) --no-print-directory eco-handoff-check
+	$(MAKE) --no-print-directory handoff-1.1-check
+	$(MAKE) --no-print-directory handoff-1.2 RUN=$(RUN)
+	signoff run signoff/ceq_eco2.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/ceq_eco2 > $(SIGNOFF_OUT)/ceq_eco2.log 2>&1; \
+	  echo $$? > $(SIGNOFF_OUT)/ceq_eco2.status
+	tail -3 $(SIGNOFF_OUT)/ceq_eco2.log
+	$(MAKE) --no-print-directory eco-1.2-checks
+	$(MAKE) --no-print-directory handoff-1.2-check
 	test "$$(cat $(SIGNOFF_OUT)/ceq.status)" = 0
 	test "$$(cat $(SIGNOFF_OUT)/ceq_eco.status)" = 0
+	test "$$(cat $(SIGNOFF_OUT)/ceq_eco2.status)" = 0
 
 signoff-quick: gds
 	signoff run signoff/ceq.toml --only slack,electrical --out $(SIGNOFF_OUT)/quick

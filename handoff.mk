@@ -25,9 +25,9 @@ HANDOFF_FILES := db/ceq.odb def/ceq.def gds/ceq.gds netlist/ceq.v lef/ceq.lef \
   $(foreach mode,$(HANDOFF_MODES),sdc/ceq_$(mode).sdc) \
   $(foreach corner,$(HANDOFF_CORNERS),lib/ceq_$(corner).lib spef/ceq_$(corner).spef)
 
-.PHONY: handoff handoff-check handoff-views
+.PHONY: handoff-bundle handoff-bundle-check handoff-bundle-views
 
-handoff: $(HANDOFF)/manifest.txt
+handoff-bundle: $(HANDOFF)/manifest.txt
 	@cat $<
 
 $(HANDOFF)/manifest.txt: $(addprefix $(HANDOFF)/,$(HANDOFF_FILES)) flow/handoff_manifest.tcl
@@ -124,7 +124,7 @@ $(HANDOFF)/work/ceq_func_model.sdc: $(HANDOFF)/sdc/ceq_func.sdc
 # A fresh timer session reads the bundle's netlist, a corner's SPEF, the kit's
 # Liberty and the constraints of a mode. The model of each corner is timed
 # alone, in mode func, with the same budgets as numbers from its clock port.
-handoff-check: $(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(HANDOFF_MODES),handoff-check-$(mode)-$(corner)) \
+handoff-bundle-check: $(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(HANDOFF_MODES),handoff-check-$(mode)-$(corner)) \
   handoff-check-model-$(corner))
 
 handoff_check = $(call handoff_check_inputs,$(1),$(2),$(3)) \
@@ -164,7 +164,7 @@ handoff-check-model-%: $(HANDOFF)/lib/ceq_%.lib $(call handoff_check_netlist,%) 
 # Committed views
 # ------------------------------------------------------------------------------
 
-handoff-views: $(HANDOFF)/lef/ceq.lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/lib/ceq_$(corner).lib)
+handoff-bundle-views: $(HANDOFF)/lef/ceq.lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/lib/ceq_$(corner).lib)
 	@mkdir -p $(HANDOFF_VIEWS)
 	cp $^ $(HANDOFF_VIEWS)/
 

@@ -18,7 +18,9 @@ LOGS = ROOT / "build" / "ci"
 STEPS = [
     ("function", "signoff run signoff/ceq.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function"),
     ("function_1.1", "make eco-rtl && signoff run signoff/ceq_eco.toml --only lock,design,bench --out build/signoff/ci-function-1.1"),
+    ("function_1.2", "make eco-rtl-1.2 && signoff run signoff/ceq_eco2.toml --only lock,design,bench --out build/signoff/ci-function-1.2"),
     ("status", "make test-status"),
+    ("status_1.1", "make test-status-1.1"),
     ("status_release", "make test-status-release"),
     ("unit_solver", "make unit-solver"),
     ("flow", "make ci-flow"),
