@@ -55,3 +55,45 @@ $(ECO)/final.def: $(ECO_RESULTS)/6_final.def
 	ln -f $(ECO_RESULTS)/6_final.def $@
 
 $(ECO)/final.v $(ECO)/final.gds: $(ECO)/final.def
+
+# ------------------------------------------------------------------------------
+# Release 1.2, on release 1.1's routed database
+# ------------------------------------------------------------------------------
+
+$(ECO_1_2)/synth/ceq.v: $(ECO_1_2)/rtl/patched tools/synth.tcl constraints/ceq_func.sdc $(BUILD)/macros/macros.mk
+	@mkdir -p $(ECO_1_2)/synth
+	$(SYNTHESIS) tools/synth.tcl eco/design_1.2.json constraints/ceq_func.sdc $(BUILD)/macros $(ECO_1_2)/synth $(ECO_THREADS) \
+	  > $(ECO_1_2)/synth/synth.log 2>&1 || { tail -20 $(ECO_1_2)/synth/synth.log; exit 1; }
+	grep -E "FLOW-04[0-2]|^cells|^area" $(ECO_1_2)/synth/synth.log
+
+ECO_1_2_RESULTS := $(ECO_1_2)/orfs/results/ihp-sg13g2/ceq/eco
+
+ECO_1_2_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+  WORK_HOME=$(CURDIR)/$(ECO_1_2)/orfs \
+  FLOW_VARIANT=eco \
+  CEQ_BUILD=$(CURDIR)/$(BUILD) \
+  OPENROAD_EXE=$$(command -v $(LAYOUT)) \
+  NUM_CORES=$(ECO_THREADS)
+
+$(eval $(call content_stamp,eco-1.2,$(ECO)/final.def eco/acknowledge_eco.tcl flow/fastroute.tcl,$(ECO_THREADS),$(ECO)/final.def))
+
+$(ECO_1_2_RESULTS)/6_1_fill.odb: $(BUILD)/stamps/eco-1.2.sha
+	rm -rf $(ECO_1_2)/orfs $(ECO_1_2)/steps
+	mkdir -p $(ECO_1_2_RESULTS) $(ECO_1_2)/steps
+	cp $(ECO_RESULTS)/5_route.sdc $(ECO_RESULTS)/6_1_fill.sdc $(ECO_1_2_RESULTS)/
+	ECO_START=$(ECO_RESULTS)/6_final.odb ECO_WORK=$(ECO_1_2)/steps ECO_OUTPUT=$@ \
+	  $(LAYOUT) -threads $(ECO_THREADS) -exit eco/acknowledge_eco.tcl > $(ECO_1_2)/steps/eco.log 2>&1 \
+	  || { tail -20 $(ECO_1_2)/steps/eco.log; exit 1; }
+	grep "^eco: \|ANT-000\|Number of violations" $(ECO_1_2)/steps/eco.log | tail -16
+
+$(ECO_1_2_RESULTS)/6_final.def: $(ECO_1_2_RESULTS)/6_1_fill.odb
+	$(ECO_1_2_ORFS) do-6_final.sdc do-6_report
+
+$(ECO_1_2)/final.def: $(ECO_1_2_RESULTS)/6_final.def
+	$(ECO_1_2_ORFS) do-gds
+	ln -f $(ECO_1_2_RESULTS)/6_final.v $(ECO_1_2)/final.v
+	ln -f $(ECO_1_2_RESULTS)/6_final.gds $(ECO_1_2)/final.gds
+	ln -f $(ECO_1_2_RESULTS)/6_final.def $@
+
+$(ECO_1_2)/final.v $(ECO_1_2)/final.gds: $(ECO_1_2)/final.def
