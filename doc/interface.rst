@@ -323,15 +323,16 @@ core held in one ``clk`` cycle, never a mix of old and new bits. A read returns
 the core's values of at most 24 ``pclk`` cycles earlier, where only the time in
 which the core is out of reset is counted.
 
-The core's request synchronizer and acknowledge have no reset, so a core reset
-does not interrupt the handshake, and the transfer register has no reset
-either. The core never loads the transfer register while it is in reset, so an
-acknowledge that it raises in that time answers the request with the values
-copied before the reset. A read during a core reset, and after its release
-until the next transfer, returns the last values copied before the reset.
-After power-up, with both resets asserted and ``clk`` running, the core's
-synchronizer and acknowledge follow the APB side's low request within three
-``clk`` cycles. The APB side's request resets low and its acknowledge
+The core's request synchronizer and acknowledge have no reset, and neither has
+the transfer register. While the core is in reset it never loads the transfer
+register, and its acknowledge can fall but not rise, so a request raised then
+waits. The acknowledge rises at the first ``clk`` edge after the core's release
+at which the core sees the request, and that edge also loads the register. A
+read during a core reset, and after its release until that transfer, returns
+the values that the APB side took last, which are zero after power-up or an
+APB reset. After power-up, with both resets asserted and ``clk`` running, the
+core's synchronizer and acknowledge follow the APB side's low request within
+three ``clk`` cycles. The APB side's request resets low and its acknowledge
 synchronizer resets to busy, so after an APB reset the APB side raises a
 request only once it sees the acknowledge low. An APB reset sets the three
 registers to zero, and they read zero for at most 24 ``pclk`` cycles after its
@@ -346,11 +347,11 @@ reset of one side alone in each phase is given below.
 ================  ======================================  ======================================
 Phase             Core reset alone                        APB reset alone
 ================  ======================================  ======================================
-Request rising    The acknowledge rises as without the    The request falls and the registers
-                  reset. If that happens while the core   read zero. A load that the core makes
-                  is in reset, no load is made and the    for the request is not taken, because
-                  APB side takes the values copied        the APB side first waits for the
-                  before the reset.                       acknowledge low.
+Request rising    The acknowledge stays low until the     The request falls and the registers
+                  core's release. The edge that raises    read zero. A load that the core makes
+                  it loads the register, and the APB      for the request is not taken, because
+                  side takes the new values.              the APB side first waits for the
+                                                          acknowledge low.
 Acknowledge seen  The acknowledge stays high and the      The transfer is abandoned and the
                   transfer register keeps the values      registers read zero. The core drops
                   just loaded, which the APB side takes.  the acknowledge when it sees the
@@ -361,14 +362,27 @@ Capture           The transfer register does not change,  Before the capture edg
 Return to zero    The core drops the acknowledge when it  The registers read zero. The next
                   sees the request low, in reset or not,  request is raised once the APB side
                   and no load is made.                    sees the acknowledge low.
-Idle              The next request is answered as in      The outcome is that of return to zero.
-                  request rising.
+Idle              The next request waits for the core's   The outcome is that of return to zero.
+                  release, as in request rising.
 ================  ======================================  ======================================
 
 The core reset is asserted asynchronously. A core reset that starts within the
 setup time of the ``clk`` edge of a load can leave the transfer register with
-part of the new values, which the APB side then takes. This is the one case in
-which a read can return a mix, and it is not covered by a test.
+part of the new values. If the acknowledge still rises at that edge, the APB
+side takes them. Otherwise the register is loaded again, whole, at the first
+edge after the release. This is the one case in which a read can return a mix,
+and it is not covered by a test.
+
+The top should run ``clk`` while the core is in reset, with at least three
+``clk`` edges while ``presetn`` is still asserted. The block itself works with
+``clk`` stopped, since the APB side then waits for the acknowledge and reads
+return zero. A four-state simulation of the top, however, starts the core's
+synchronizer and acknowledge unknown. An RTL simulation still reads zero, but
+at gate level the unknown acknowledge makes the APB side's request and the three
+registers unknown. With no ``clk`` edge while ``presetn`` is asserted, the
+unknown value goes round the handshake and stays until the next APB reset. With
+one or two edges, the reads are unknown until the first transfer after the
+core's release.
 
 8 Scan
 ======

@@ -198,8 +198,11 @@ Status crosses back by the same handshake, started by the APB side, into a
 synchronizer and acknowledge of this handshake have no reset, so a core reset
 alone never breaks it, and the core does not load the transfer register while
 it is in reset. In release 1.0 both reset to 0, and a core reset could make the
-core load the register again as the APB side took it. No other signal crosses
-between the clocks.
+core load the register again as the APB side took it. From release 1.2 the
+acknowledge can fall but not rise while the core is in reset, so it rises only
+at an edge that also loads the register. In release 1.1 it could rise in reset
+without a load, and a read after power-up with the core held in reset returned
+a register never loaded. No other signal crosses between the clocks.
 
 6.4 Modes
 ---------
@@ -335,10 +338,23 @@ also join its scan input and output into a chain of its clock, its scan enable
 to ``scan_en`` and its reset to the domain's reset, all in metal, so that the
 design stays fully scanned.
 
-Release 1.1 uses three spares of the register file's cluster nearest to the
-status registers (``spare_apb_00``): its tie-high cell, one inverter and one
-NOR2. The cluster keeps one inverter, the buffer, two NAND2, one NOR2 and the
-rest of its gates, tie cells and flip-flops for later changes.
+Releases 1.1 and 1.2 use spares of the register file's cluster nearest to the
+status registers (``spare_apb_00``), listed below.
+
+=============================  =======  ===============================================
+Spare                          Release  Use
+=============================  =======  ===============================================
+``spare_apb_00_tie_high_4``    1.1      holds three reset pins of the status crossing
+                                        high
+``spare_apb_00_0_inv_1``       1.1      inverts the core reset
+``spare_apb_00_5_nor2_1``      1.1      load condition of the status copy
+``spare_apb_00_10_o21ai_1``    1.2      acknowledge held low in reset, inverted
+``spare_apb_00_1_inv_1``       1.2      into the acknowledge's D input
+=============================  =======  ===============================================
+
+The cluster keeps the buffer, two NAND2, one NOR2, the XOR2, the MUX2, the
+AOI21, the AOI22 and its flip-flops for later changes, but no inverter or
+OAI21.
 
 7.2 Antenna protection at the edge
 ----------------------------------
