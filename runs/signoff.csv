@@ -33,3 +33,20 @@ ceq_eco,setup_slack_ns,0.609822
 ceq_eco,synth_cells,48817
 ceq_eco,timed_endpoints,33616
 ceq_eco,wire_length_um,3.02266e+06
+ceq_eco2,bench_chip_interval_clocks,30
+ceq_eco2,bench_chip_latency_clocks,1970
+ceq_eco2,bench_tap_update_clocks,17062
+ceq_eco2,cell_area_um2,947496
+ceq_eco2,chip_latency_clocks,1970
+ceq_eco2,core_area_um2,2.66136e+06
+ceq_eco2,die_area_um2,2.82931e+06
+ceq_eco2,excepted_endpoints,2542
+ceq_eco2,exceptions,16
+ceq_eco2,hold_slack_ns,0.067191
+ceq_eco2,max_delays_ns,8.68
+ceq_eco2,period_ns,8.68
+ceq_eco2,power_mw,49.9996
+ceq_eco2,setup_slack_ns,0.609822
+ceq_eco2,synth_cells,48805
+ceq_eco2,timed_endpoints,33616
+ceq_eco2,wire_length_um,3.02293e+06
