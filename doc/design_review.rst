@@ -139,13 +139,13 @@ timetable were not traced again. The findings are listed below, and release
 =====  =============================================  ========  ==============================================  =====================================
 Id     Failing case                                   Severity  Fix                                             Covered by
 =====  =============================================  ========  ==============================================  =====================================
-P1     A core reset alone clears the core's status    serious   Release 1.1: the core's request synchronizer    ``make test-status`` (1,268 cases,
-       request synchronizer and acknowledge while               and acknowledge keep their state through a      fails on release 1.0's RTL and on
-       the APB side's request stays high. After the             core reset, and the copy is never loaded in     the reset-to-busy patch, passes on
-       release the core loads the transfer register             reset. A reset of both to busy, tried first,    release 1.1's), bench and gatesim
-       again as the APB side captures it (clk edges             fails when the APB side raises a request in     of release 1.1, its sign-off
-       every 8.68 ns from 0, pclk edges at 2.0,                 the idle phase and takes the forced             (runs r09 and r10)
-       28.04 and 54.08 ns, reset from 12 to 16 ns:              acknowledge as its answer, while the core
+P1     A core reset alone clears the core's status    serious   Release 1.1: the core's request synchronizer    status test (1,268 cases; ``make
+       request synchronizer and acknowledge while               and acknowledge keep their state through a      test-status-release`` expects the
+       the APB side's request stays high. After the             core reset, and the copy is never loaded in     fault on release 1.0's RTL, and it
+       release the core loads the transfer register             reset. A reset of both to busy, tried first,    fails on the reset-to-busy patch
+       again as the APB side captures it (clk edges             fails when the APB side raises a request in     and passes on 1.1 and 1.2), bench
+       every 8.68 ns from 0, pclk edges at 2.0,                 the idle phase and takes the forced             and gatesim of 1.1, its sign-off
+       28.04 and 54.08 ns, reset from 12 to 16 ns:              acknowledge as its answer, while the core       (runs r09 and r10)
        load at 52.08 ns, capture at 54.08 ns), so a             loads for that request after its release
        status read can mix old and new bits.                    (52 of 1,268 cases). Made metal-only with a
                                                                 spare tie-high cell, inverter and NOR2.
@@ -160,6 +160,36 @@ P3     The macro script called the router's own       minor     Soft blockages w
        the tools folder                                         builder's own skew option in the flow settings  951387cc...), record r09
                                                                 (moved into the tools folder) and an older
                                                                 option of a report command (changed).
+=====  =============================================  ========  ==============================================  =====================================
+
+Release 1.1 was read for the status crossing's behaviour when the two resets
+are released at different times, and its failing case and the fix were
+checked by a second reading against each handshake phase. The findings are
+listed below, and release 1.2 carries their fixes.
+
+=====  =============================================  ========  ==============================================  =====================================
+Id     Failing case                                   Severity  Fix                                             Covered by
+=====  =============================================  ========  ==============================================  =====================================
+P4     Release 1.1 reads status never loaded while    serious   Release 1.2: the acknowledge can fall but not   status test, 9 power-up cases from
+       the core is held in reset. After power-up                rise while the core is in reset, so it rises    unknown flip-flops (``make
+       the core's request synchronizer and                      only at an edge that also loads the copy. Made  test-status-1.1`` expects the
+       acknowledge follow the low request. With                 metal-only with a spare OAI21 and inverter of   fault, ``make test-status`` passes
+       ``presetn`` released at 40 ns and ``rst_n``              the register file's cluster (7 nets). The       on 1.2), bench run ``core_held``
+       held, the request rises at 158.24 ns, the                status test found no phase that it breaks.      (fails on 1.1), the four-state
+       core acknowledges at 182.28 ns without a                                                                 check, release 1.2's sign-off
+       load, and the APB side captures the                                                                      (runs r11 and r12)
+       unloaded copy at 236.36 ns, so STATUS,
+       EVENTS and UPDATE_CLOCKS read unknown bits
+       instead of 0 until the first transfer after
+       the core's release.
+P5     The status test and the four-state check       serious   Status test cases from time 0 with ``rst_n``    the new cases and the changed check
+       could not see P4: every status case                      held 13 to 42 ``pclk`` cycles after             fail on release 1.1 (271 failing
+       released both resets together, and the                   ``presetn``, ``clk`` stopped until after the    cases; four-state check 5 unknown
+       four-state check released ``rst_n`` seven                APB release in three of them, exact-zero        reads) and pass on 1.0 and 1.2;
+       ``clk`` cycles after ``presetn`` and watched             reads, and an assertion that the acknowledge    release 1.1's own checks expect
+       only from then.                                          never rises in reset. The four-state check      the fault
+                                                                holds ``rst_n`` 16 ``pclk`` cycles and watches
+                                                                from the APB release.
 =====  =============================================  ========  ==============================================  =====================================
 
 3 Weaknesses of the checks
@@ -245,7 +275,8 @@ W12    Port b of both work arrays reads words 0 to    weakness  None in the froz
                                                                 synthesis of the module alone.
 W13    A core reset asserted within the setup time    weakness  None. The reset is asserted asynchronously, as  not covered; the status test keeps
        of the clk edge of a status load can leave               in release 1.0, and the interface               reset edges 0.1 ns or more from
-       part of the transfer register loaded, and the            specification states the case.                  clock edges
-       APB side takes the mix
+       part of the transfer register loaded, and the            specification states the case. From release     clock edges
+       APB side takes the mix                                   1.2 the mix is taken only if the acknowledge
+                                                                still rises at that edge.
 =====  =============================================  ========  ==============================================  =====================================
 
