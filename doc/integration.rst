@@ -276,12 +276,18 @@ registers", section 6). Each domain can be reset alone. At power-on the top
 brings the block up as follows.
 
 1. Hold ``scan_en`` and ``scan_mode`` at 0, run both clocks, and assert
-   ``rst_n`` and ``presetn``. While the APB side is in reset, and for one more
-   ``pclk`` cycle after its synchronized release, ``apb_pready`` is low, so an
-   APB access waits.
+   ``rst_n`` and ``presetn``. Give ``clk`` at least three edges before
+   ``presetn`` is released, so that a four-state simulation of the top starts
+   the status handshake from known values. While the APB side is in reset,
+   and for one more ``pclk`` cycle after its synchronized release,
+   ``apb_pready`` is low, so an APB access waits.
 2. Release both resets, in either order. The core then fetches the
    configuration within 8 ``pclk`` cycles plus 8 ``clk`` cycles of the later
-   synchronized release, opens the west port and raises ``pe_ready``.
+   synchronized release, opens the west port and raises ``pe_ready``. The top
+   may release ``presetn`` first and configure the block while ``rst_n`` is
+   held. STATUS, EVENTS and UPDATE_CLOCKS then read zero until the core has
+   been released and has made its first transfer (release 1.2; release 1.1
+   reads unknown values there, section 12).
 3. Write BUF_DELAY, DEC_DELAY and SCALE where their reset values (64, 11 and 8)
    do not serve. A write is in force in the core within 16 ``pclk`` cycles plus
    16 ``clk`` cycles of its access.
@@ -377,9 +383,10 @@ areas, and repair any violation on its own side of the edge.
 10.1 Bundle
 -----------
 
-``make handoff`` writes the views from the routed database, after the layout,
-and does not rerun any stage of the layout. The files of run r07 are listed
-below with their sizes. The manifest beside them gives the checksum of each.
+``make handoff-1.0`` writes release 1.0's views from the routed database,
+after the layout, and does not rerun any stage of the layout (``make
+handoff`` writes the newest release's, section 12). The files of run r07 are
+listed below with their sizes. The manifest beside them gives the checksum of each.
 
 ====================================  ==========  ====================================================
 File                                  Size        Content
@@ -456,7 +463,7 @@ them.
 * Hold on ``rst_n`` and ``presetn``, which have setup arcs alone.
 * Derates, since the top applies its own 5% OCV to the models' nominal arcs.
 
-``make handoff-check`` times the bundle in a fresh timer session at every
+``make handoff-1.0-check`` times the bundle in a fresh timer session at every
 corner and compares it with the sign-off. The netlist with the SPEF and the
 bundle's constraints is held to the sign-off's worst slack. Each model, placed
 alone in a top of the same ports, is held to the sign-off's worst path that
@@ -532,7 +539,7 @@ Constraints              none
 =======================  ===================================================================
 
 ``make eco`` builds release 1.1 from release 1.0's database, and ``make
-eco-handoff`` writes its bundle into ``build/handoff-1.1``, with the same files
+handoff-1.1`` writes its bundle into ``build/handoff-1.1``, with the same files
 as section 10.1. The bundle's timing comparison passed its 9 comparisons in
 run r10, within 4.2 ps of the sign-off, with the figures of section 10.3
 except in mode ``shift``. There the worst setup path now runs from ``rst_n``
@@ -540,7 +547,81 @@ through the new load condition into the status copy, and its slack at the
 slow corner is 4.808 ns (4.915 ns in release 1.0). Release 1.1 is signed off by its own configuration, which holds
 its layout to release 1.0's for the base layers, the pins and the clock trees.
 
-12 Not checked
+12 Release 1.2
+==============
+
+12.1 Change
+-----------
+
+Release 1.2 corrects the status registers' values while the core is held in
+reset. In release 1.1 the core's acknowledge followed the APB side's request
+even in reset, so a top that released ``presetn`` first and read STATUS,
+EVENTS or UPDATE_CLOCKS before releasing ``rst_n`` got a transfer register
+never loaded since power-up, or scan data after a scan session (review table,
+P4). In release 1.2 the acknowledge can fall but not rise while the core is in
+reset, so the APB side waits and reads zero until the core's first transfer
+after its release ("kiruna-ceq equalizer: ports and registers", section 7.3).
+Nothing else of the function changes.
+
+The change is metal-only on release 1.1's routed database. A spare OAI21 and
+the last spare inverter of the cluster ``spare_apb_00`` put the core reset and
+the acknowledge's own state into the acknowledge's D input. No cell is added,
+removed, resized or moved, and 7 nets are rerouted. The spares put to use are
+listed below.
+
+=============================  ==================  ==================================================
+Spare                          Cell                Use
+=============================  ==================  ==================================================
+``spare_apb_00_10_o21ai_1``    ``sg13g2_o21ai_1``  core out of reset or acknowledge high, and the
+                                                   request seen, inverted
+``spare_apb_00_1_inv_1``       ``sg13g2_inv_1``    into the acknowledge's D input
+=============================  ==================  ==================================================
+
+12.2 Resets and clocks
+----------------------
+
+The resets may still be released in either order (section 6). The top
+should run ``clk`` while the core is in reset, with at least three edges
+before ``presetn`` is released. The block works without them, but a
+four-state simulation of the top then shows unknown status reads, and with no
+edge at all these stay unknown until the next APB reset.
+
+12.3 What the top takes again
+-----------------------------
+
+The outline, the pins, their order, the abstract, the cells, their places,
+the fill and the clock trees are those of releases 1.0 and 1.1. The top
+replaces the views listed below and keeps the rest.
+
+=======================  ===================================================================
+View                     Change
+=======================  ===================================================================
+Abstract                 none; ``views/1.2/ceq.lef`` equals ``views/ceq.lef``
+Netlist                  two spare gates joined into the acknowledge's D input; for LVS
+                         and equivalence against release 1.2's RTL
+Timing models            ``views/1.2/``; port arcs within 1.5 ps of release 1.1's, except
+                         ``rst_n``'s, which move by up to 4.7 ps (slow corner)
+Parasitics               extracted again; 7 nets differ
+GDS and DEF              wires, vias and via landings of the 7 nets, Metal1 to Metal5
+Constraints              none
+=======================  ===================================================================
+
+``make eco-1.2`` builds release 1.2 from release 1.1's database, and ``make
+handoff`` writes its bundle into ``build/handoff-1.2``, with the same files as
+section 10.1. ``make handoff-1.0`` and ``make handoff-1.1`` write the earlier
+releases' bundles. The bundle's timing comparison (``make
+handoff-1.2-check``) passed its 9 comparisons against the sign-off of run r11
+and again in run r12, within -4.2 to +2.0 ps of the sign-off. In mode
+``shift`` the worst setup path still runs from ``rst_n`` through release
+1.1's load condition into the status copy, and its slack at the slow corner
+is 4.722 ns (4.808 ns in release 1.1), since the core reset's net now also
+reaches the OAI21. The new path from the core reset through the OAI21 to the
+acknowledge has 6.088 ns of setup slack in mode ``func`` and 6.479 ns in mode
+``shift`` at the slow corner. Release 1.2 is signed off by its own
+configuration, which holds its layout to release 1.1's for the base layers,
+the pins and the clock trees.
+
+13 Not checked
 ==============
 
 The following were not checked at the block level. They rest with the top or

@@ -2,7 +2,44 @@
 kiruna-ceq equalizer: release notes
 ===========================================
 
-1 Release 1.1
+1 Release 1.2
+=============
+
+Release 1.2 is release 1.1 with one functional fix, made as a metal-only
+change on release 1.1's routed database. In release 1.1 a top that released
+``presetn`` before ``rst_n`` read STATUS, EVENTS and UPDATE_CLOCKS from a
+transfer register never loaded since power-up, since the core's acknowledge
+rose in reset without a load (review table, P4). In release 1.2 the
+acknowledge can fall but not rise while the core is in reset, so these
+registers read zero until the core's first transfer after its release. The
+change uses a spare OAI21 and a spare inverter, adds, removes and moves no
+cell, and reroutes 7 nets. The outline, the pins, the abstract, the cells and
+their places, the fill and the clock trees are those of releases 1.0 and 1.1.
+
+The RTL change is the patch ``eco/acknowledge.patch``, which ``make`` applies
+after release 1.1's to a copy of the RTL. The patch also holds a bench run,
+``core_held``, that configures and reads the block while the core is held in
+reset. ``make eco-1.2`` runs the change (``eco/acknowledge_eco.tcl``) on
+release 1.1's database, and ``make handoff`` now writes release 1.2's bundle
+(``make handoff-1.0`` and ``make handoff-1.1`` the earlier ones). Its
+abstract and timing models are committed under ``views/1.2/``. Release 1.2 is
+signed off by its own configuration, ``signoff/ceq_eco2.toml``, with the same
+limits, release 1.2's RTL, a frozen table against release 1.1's routed DEF
+and goals of its own (no cell added, removed or moved, at most 7 nets
+rerouted, setup slack at least 0.590 ns and hold slack at least 0.047 ns).
+Release 1.2 was signed off by run r12 of the runs table, ``make signoff
+SIGNOFF_FLAGS=--release`` from a clean checkout of commit 37688cd, which gave
+SIGNOFF PASS with nothing open for all three releases' configurations. Run
+r11 recorded release 1.2's figures and ran the DRC deck with its extra rules
+on the same layout.
+
+The top should give ``clk`` at least three edges before it releases
+``presetn``, so that a four-state simulation starts the status handshake from
+known values. For the top, release 1.2 replaces the netlist, the timing
+models, the parasitics, the DEF and the GDS, and keeps the abstract and the
+constraints ("kiruna-ceq equalizer: integration notes", section 12).
+
+2 Release 1.1
 =============
 
 Release 1.1 is release 1.0 with one functional fix, made as a metal-only
@@ -18,7 +55,7 @@ their places, the fill and the clock trees are those of release 1.0.
 The RTL change is the patch ``eco/status_reset.patch``, which ``make``
 applies to a copy of the RTL, while ``rtl/`` stays at release 1.0 so that
 ``make`` rebuilds release 1.0's database. ``make eco`` runs the change
-(``eco/status_eco.tcl``) on that database, and ``make eco-handoff`` writes
+(``eco/status_eco.tcl``) on that database, and ``make handoff-1.1`` writes
 release 1.1's bundle. Its abstract and timing models are committed under
 ``views/1.1/``, beside release 1.0's. Release 1.1 is signed off by its own
 configuration, ``signoff/ceq_eco.toml``, with the same limits, the patched RTL,
@@ -39,7 +76,7 @@ For the top, release 1.1 replaces the netlist, the timing models, the
 parasitics, the DEF and the GDS, and keeps the abstract and the constraints
 ("kiruna-ceq equalizer: integration notes", section 11).
 
-2 Release 1.0
+3 Release 1.0
 =============
 
 Release 1.0 is the block ``ceq`` as signed off and handed to the modem top:
@@ -51,13 +88,16 @@ commit ccef1eb, which gave SIGNOFF PASS with nothing open. Run r07, from
 commit ec0a19e with the same layout, recorded the sign-off's figures and ran
 the DRC deck with its extra rules.
 
-3 Views
+4 Views
 =======
 
-``make handoff`` writes the views below from the routed database into
-``build/handoff``, with a manifest of their checksums, the commit and the run.
-The abstract and the timing models are also committed under ``views/``, and
-the sign-off's rebuilt check proves them equal to the layout on every run.
+``make handoff`` writes the views below from release 1.2's routed database
+into ``build/handoff-1.2``, with a manifest of their checksums, the commit and
+the run. ``make handoff-1.0`` and ``make handoff-1.1`` write the earlier
+releases' bundles into ``build/handoff`` and ``build/handoff-1.1``. The
+abstract and the timing models are also committed, under ``views/`` for
+release 1.0 and ``views/1.1/`` and ``views/1.2/`` for the others, and each
+release's sign-off proves its own equal to the layout on every run.
 
 =======================  ==================================================
 View                     File
@@ -76,7 +116,7 @@ Parasitics               ``spef/ceq_slow.spef``, ``spef/ceq_typical.spef``,
 How the top uses each view is given in "kiruna-ceq equalizer: integration
 notes", section 10.
 
-4 Changes since the first sign-off
+5 Changes since the first sign-off
 ==================================
 
 The changes since run r05 are listed below.
@@ -94,17 +134,25 @@ The changes since run r05 are listed below.
 * The hand-off bundle stands alone, with parasitics and models extracted as
   the sign-off times each corner, and an abstract with antenna data.
 
-5 Known limitations
+6 Known limitations
 ===================
 
-The following are known and open in releases 1.0 and 1.1, except where a
-release is named.
+The following are known and open in releases 1.0, 1.1 and 1.2, except where
+a release is named.
 
 * Release 1.0 only: a core reset alone can tear a status read (review table,
   P1). Release 1.1 fixes it.
-* Release 1.1, as release 1.0: a core reset asserted within the setup time of
-  the ``clk`` edge of a status load can leave the status copy partly loaded
-  (review table, W13). No test covers it.
+* Release 1.1 only: with ``presetn`` released while ``rst_n`` is held, STATUS,
+  EVENTS and UPDATE_CLOCKS read values never loaded, unknown after power-up
+  or scan data after a scan session, until the first transfer after the
+  core's release (review table, P4). Release 1.2 fixes it.
+* All releases: a core reset asserted within the setup time of the ``clk``
+  edge of a status load can leave the status copy partly loaded (review
+  table, W13). From release 1.2 the APB side takes it only if the acknowledge
+  still rises at that edge. No test covers it.
+* Releases 1.1 and 1.2: with ``clk`` stopped while ``presetn`` is released, a
+  gate-level four-state simulation shows unknown status reads, which the
+  hardware does not (interface specification, section 7.3).
 
 * The block has 48,738 synthesized cells against the estimate of about
   30,000, most of the excess in the tap-update engine.

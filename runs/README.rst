@@ -27,6 +27,8 @@ r07   ec0a19e  sign-off   48,738  484     +0.610     0         +0.067         0 
 r08   ccef1eb  release    48,738  484     +0.610     0         +0.067         0          0 (e)    947,496     r08
 r09   4e483a3  ECO        48,817  484     +0.610     0         +0.067         n/a (f)    0        947,496     r09
 r10   10701e0  release    48,817  484     +0.610     0         +0.067         n/a (f)    0 (e)    947,496     r10
+r11   8dbf735  ECO        48,805  484     +0.610     0         +0.067         n/a (g)    0        947,496     r11
+r12   37688cd  release    48,805  484     +0.610     0         +0.067         n/a (g)    0 (e)    947,496     r12
 ====  =======  =========  ======  ======  =========  ========  =============  =========  =======  ==========  ======
 
 Commit is that of the project tree, and the RTL of r02b to r04 is that of
@@ -65,6 +67,12 @@ keeps every cell of release 1.0, and 3 of the spares are put to use. The
 incremental global route of the 8 changed nets prints no congestion table,
 and the detailed route after it ended with no violation.
 
+(g) Release 1.2's metal-only change on release 1.1's routed database, with the
+sign-off of its own configuration. Cells are those of release 1.2's
+synthesis. Two more spares are put to use, and the detailed route of the 7
+changed nets ended with no violation. Run r12 signs off all three releases
+from one clean checkout, and its row gives release 1.2's figures.
+
 The RTL is frozen at commit 2506cee. The rtl folder has not changed since,
 and every later RTL change names its reason (a report, a review finding or a
 failing test).
@@ -89,3 +97,9 @@ failing test).
   nets used and the sign-off of its own configuration (r09_status_eco.rst)
 * r10: the release run of release 1.1, make signoff from a clean checkout
   with both releases' configurations (r10_release.rst)
+* r11: release 1.2, the acknowledge held while the core is in reset, made
+  metal-only on release 1.1's database, with the failing and passing tests,
+  the spares and nets used and the sign-off of its own configuration
+  (r11_acknowledge_eco.rst)
+* r12: the release run of release 1.2, make signoff from a clean checkout
+  with all three releases' configurations (r12_release.rst)
