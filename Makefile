@@ -66,8 +66,9 @@ ci:
 # ones equal to them. The bundle's timing is then compared with the
 # sign-off's report. SIGNOFF_FLAGS may add --release or --record, and RUN
 # names the run in the bundles' manifests. Release 1.0 is signed off first,
-# then releases 1.1 and 1.2, each a metal-only change on the one before.
-signoff: gds eco eco-1.2
+# then releases 1.1 and 1.2, each a metal-only change on the one before, and
+# last release 2.0, the area-recovered derivative with its own layout.
+signoff: gds eco eco-1.2 v2-gds
 	@mkdir -p $(SIGNOFF_OUT)
 	$(MAKE) --no-print-directory handoff-1.0 RUN=$(RUN)
 	signoff run signoff/ceq.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/ceq > $(SIGNOFF_OUT)/ceq.log 2>&1; \
@@ -87,9 +88,16 @@ signoff: gds eco eco-1.2
 	tail -3 $(SIGNOFF_OUT)/ceq_eco2.log
 	$(MAKE) --no-print-directory eco-1.2-checks
 	$(MAKE) --no-print-directory handoff-1.2-check
+	$(MAKE) --no-print-directory handoff-2.0 RUN=$(RUN)
+	signoff run signoff/ceq_v2.toml -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/ceq_v2 > $(SIGNOFF_OUT)/ceq_v2.log 2>&1; \
+	  echo $$? > $(SIGNOFF_OUT)/ceq_v2.status
+	tail -3 $(SIGNOFF_OUT)/ceq_v2.log
+	$(MAKE) --no-print-directory v2-release-checks
+	$(MAKE) --no-print-directory handoff-2.0-check
 	test "$$(cat $(SIGNOFF_OUT)/ceq.status)" = 0
 	test "$$(cat $(SIGNOFF_OUT)/ceq_eco.status)" = 0
 	test "$$(cat $(SIGNOFF_OUT)/ceq_eco2.status)" = 0
+	test "$$(cat $(SIGNOFF_OUT)/ceq_v2.status)" = 0
 
 signoff-quick: gds
 	signoff run signoff/ceq.toml --only slack,electrical --out $(SIGNOFF_OUT)/quick

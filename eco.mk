@@ -43,26 +43,21 @@ $(ECO_1_2)/rtl/patched: $(RTL_FILES) $(ECO_PATCH) $(ECO_1_2_PATCH) tb/ceq_tb.sv 
 # Hand-off bundles by release
 # ------------------------------------------------------------------------------
 
-# make handoff builds the newest release, and an earlier one is named. Release
-# 1.0's bundle is the flow's own, in build/handoff.
+# Each release's bundle is built by name, and make handoff builds the newest
+# (release 2.0, in v2.mk). Release 1.0's bundle is the flow's own, in
+# build/handoff.
 HANDOFF_1_1 := HANDOFF=build/handoff-1.1 HANDOFF_RESULTS=$(ECO)/orfs/results/ihp-sg13g2/ceq/eco \
   HANDOFF_DESIGN=eco/design.json HANDOFF_VIEWS=views/1.1 HANDOFF_SIGNOFF=$(SIGNOFF_OUT)/ceq_eco
 HANDOFF_1_2 := HANDOFF=build/handoff-1.2 HANDOFF_RESULTS=$(ECO_1_2)/orfs/results/ihp-sg13g2/ceq/eco \
   HANDOFF_DESIGN=eco/design_1.2.json HANDOFF_VIEWS=views/1.2 HANDOFF_SIGNOFF=$(SIGNOFF_OUT)/ceq_eco2
 
-.PHONY: eco eco-rtl eco-rtl-1.2 eco-1.2 handoff handoff-check handoff-views \
+.PHONY: eco eco-rtl eco-rtl-1.2 eco-1.2 \
   handoff-1.0 handoff-1.0-check handoff-1.0-views handoff-1.1 handoff-1.1-check handoff-1.1-views \
   handoff-1.2 handoff-1.2-check handoff-1.2-views
 
 eco: $(ECO)/final.def $(ECO)/synth/ceq.v $(ECO)/ceq_routed.png $(ECO)/ceq_change.png
 
 eco-1.2: $(ECO_1_2)/final.def $(ECO_1_2)/synth/ceq.v $(ECO_1_2)/ceq_routed.png $(ECO_1_2)/ceq_change.png
-
-handoff: handoff-1.2
-
-handoff-check: handoff-1.2-check
-
-handoff-views: handoff-1.2-views
 
 handoff-1.0:
 	$(MAKE) --no-print-directory handoff-bundle HANDOFF_RUN=$(RUN)

@@ -74,3 +74,40 @@ v2-checks:
 v2-signoff: v2-gds
 	signoff run signoff/ceq_v2.toml -j 8 $(SIGNOFF_FLAGS) --out build/signoff/ceq_v2
 	$(MAKE) --no-print-directory v2-checks
+
+# ------------------------------------------------------------------------------
+# Hand-off bundle
+# ------------------------------------------------------------------------------
+
+# Release 2.0 is the newest release, so make handoff builds its bundle. It is
+# a new abstract, with its own outline and pins.
+HANDOFF_2_0 := HANDOFF=build/handoff-2.0 HANDOFF_RESULTS=$(V2_BUILD)/orfs/results/ihp-sg13g2/ceq/base \
+  HANDOFF_DESIGN=$(V2_DESIGN) HANDOFF_VIEWS=views/2.0 HANDOFF_SIGNOFF=$(SIGNOFF_OUT)/ceq_v2
+
+.PHONY: handoff handoff-check handoff-views handoff-2.0 handoff-2.0-check handoff-2.0-views v2-release-checks
+
+handoff: handoff-2.0
+
+handoff-check: handoff-2.0-check
+
+handoff-views: handoff-2.0-views
+
+handoff-2.0: v2-gds
+	$(MAKE) --no-print-directory handoff-bundle $(HANDOFF_2_0) HANDOFF_RUN=$(RUN)
+
+handoff-2.0-check:
+	$(MAKE) --no-print-directory handoff-bundle-check $(HANDOFF_2_0)
+
+handoff-2.0-views:
+	$(MAKE) --no-print-directory handoff-bundle-views $(HANDOFF_2_0)
+
+# ------------------------------------------------------------------------------
+# Own checks of the release
+# ------------------------------------------------------------------------------
+
+# The layout checks, then the clock report, the edge diodes and the views
+# against the layout, on the bundle of make handoff-2.0
+v2-release-checks: v2-checks
+	$(MAKE) --no-print-directory -f checks/checks.mk check-clocks check-diodes check-views \
+	  FLOW_BUILD=$(V2_BUILD) CHECK_DESIGN=$(V2_DESIGN) CHECK_BUILD=build/checks-v2 \
+	  VIEWS_BUNDLE=build/handoff-2.0 VIEWS_RTL=rtl/v2/ceq.sv CLOCK_SPEF_DIR=build/handoff-2.0/spef

@@ -165,10 +165,11 @@ check-withdrawn:
 
 VIEWS_BUNDLE ?= build/handoff
 VIEWS_DIODES ?= 1
+VIEWS_RTL    ?= rtl/ceq.sv
 
 check-views:
 	python3 checks/views.py --def $(VIEWS_BUNDLE)/def/ceq.def --lef $(VIEWS_BUNDLE)/lef/ceq.lef \
-	  --netlist $(VIEWS_BUNDLE)/netlist/ceq.v --rtl rtl/ceq.sv --gds $(VIEWS_BUNDLE)/gds/ceq.gds \
+	  --netlist $(VIEWS_BUNDLE)/netlist/ceq.v --rtl $(VIEWS_RTL) --gds $(VIEWS_BUNDLE)/gds/ceq.gds \
 	  $(foreach macro,$(MACROS),--macro $(macro)) \
 	  $(foreach corner,slow typical fast,--lib $(VIEWS_BUNDLE)/lib/ceq_$(corner).lib) \
 	  $(foreach lef,$(filter-out %_tech.lef,$(CHECK_LEFS)),--cell-lef $(lef)) \

@@ -15,6 +15,14 @@ synth = "build/v2/synth/ceq.v"
 def   = "build/v2/final.def"
 gds   = "build/v2/final.gds"
 
+[[rebuilt]]
+committed = "views/2.0/ceq.lef"
+built     = "build/handoff-2.0/lef/ceq.lef"
+
+[[rebuilt]]
+committed = "views/2.0/ceq_*.lib"
+built     = "build/handoff-2.0/lib/ceq_*.lib"
+
 # ------------------------------------------------------------------------------
 # Aims of the release
 # ------------------------------------------------------------------------------
