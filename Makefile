@@ -19,6 +19,7 @@ include handoff.mk
 include eco.mk
 include v2.mk
 include proofs.mk
+include doc.mk
 include tools/eco.mk
 include tools/unit.mk
 include tools/units.mk
