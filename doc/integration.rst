@@ -776,7 +776,37 @@ still count from the mean clock arrival at the block's registers, and the
 bundle's constraints name their own reference flip-flops, chosen on release
 2.0's clock trees as section 5.1 describes.
 
-14.6 What the top redoes
+14.6 Clock arrivals
+-------------------
+
+Release 2.0's clock trees are deeper than release 1.x's, because most register
+banks now sit behind clock gates, so the top balances its clock pins against
+new insertion delays. The arrivals below were measured on the routed database
+of run r17 with the bundle's SPEF of each corner, by the project's clock
+report (``check-clocks``, run by ``make v2-release-checks``), in the same way
+as section 4.1. The typical corner was not measured. Its arrivals are carried
+by the typical timing model.
+
+=======  =====  ===========  =====  =====  =====  =====  =====
+Corner   Clock  Sinks        Count  Min    Mean   Max    Skew
+=======  =====  ===========  =====  =====  =====  =====  =====
+slow     clk    registers    7,236  2.901  3.041  3.183  0.281
+slow     clk    SRAMs        8      2.706  2.832  3.039  0.333
+slow     clk    all          7,244  2.706  3.041  3.183  0.477
+slow     pclk   registers    133    1.125  1.157  1.195  0.069
+fast     clk    registers    7,236  1.189  1.264  1.311  0.122
+fast     clk    SRAMs        8      1.088  1.164  1.267  0.179
+fast     clk    all          7,244  1.088  1.263  1.311  0.223
+fast     pclk   registers    133    0.481  0.508  0.533  0.053
+=======  =====  ===========  =====  =====  =====  =====  =====
+
+The top's tree therefore reaches the block's ``clk`` pin earlier than the
+registers that talk to the block by 3.041 ns at the slow corner and 1.264 ns
+at the fast, against 2.176 ns and 0.924 ns in release 1.2, and the ``pclk``
+pin by 1.157 ns and 0.508 ns. As in section 4.2, the balance is confirmed at
+every corner by the top's timing with the models.
+
+14.7 What the top redoes
 ------------------------
 
 The top replaces every view of the block and redoes the steps listed below.
@@ -790,7 +820,7 @@ Power grid               join the 25 ``VDD`` and 26 ``VSS`` shapes from TopMetal
 Routing                  route to every pin at its new position (section 14.3), and run
                          the antenna check with the new abstract's antenna data
 Clock tree               balance the ``clk`` and ``pclk`` pins again with the insertion
-                         delay of release 2.0's timing models (section 4.2)
+                         delay of release 2.0's timing models (section 14.6)
 Timing                   time the top with release 2.0's Liberty at each corner, and with
                          its netlist, SPEF and constraints for mode ``shift`` and for
                          flat timing
