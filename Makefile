@@ -18,12 +18,14 @@ include tools/flow.mk
 include handoff.mk
 include eco.mk
 include v2.mk
+include compare.mk
 include proofs.mk
 include doc.mk
 include tools/eco.mk
 include tools/unit.mk
 include tools/units.mk
 include tools/units_equiv.mk
+include tools/compare.mk
 
 # ------------------------------------------------------------------------------
 # Flow stages

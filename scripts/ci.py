@@ -32,6 +32,8 @@ STEPS = [
     ("status_v2", "make test-status-v2"),
     ("unit_solver_v2", "make unit-solver-v2"),
     ("unit_mac", "make unit-mac"),
+    ("compare", "make compare"),
+    ("compare_fault", "make compare-fault"),
     ("function_v2", "signoff run signoff/ceq_v2.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function-v2"),
     ("flow_v2", "make v2-ci-flow"),
     ("placement_v2", "make v2-place"),
