@@ -19,6 +19,7 @@ include handoff.mk
 include eco.mk
 include v2.mk
 include compare.mk
+include faults.mk
 include proofs.mk
 include doc.mk
 include tools/eco.mk
