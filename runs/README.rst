@@ -31,9 +31,11 @@ r11   8dbf735  ECO        48,805  484     +0.610     0         +0.067         n/
 r12   37688cd  release    48,805  484     +0.610     0         +0.067         n/a (g)    0 (e)    947,496     r12
 r13   ce9dee0  synthesis  48,805  0       n/a        n/a       n/a            n/a        n/a      763,624     r13
 r14   7b59a14  synthesis  35,633  0       n/a        n/a       n/a            n/a        n/a      636,857     r14
-r15   26b3c9c  placement  35,633  0       +1.062     0         n/a (h)        0 (i)      n/a      808,802     r15
-r16   26b3c9c  sign-off   35,633  0       +1.196     0         +0.051         0          0        855,646     r16
-r17   657da4c  sign-off   35,633  0       +1.196     0         +0.051         0          0        855,646     r17
+r15   26b3c9c  placement  35,633  484     +1.062     0         n/a (h)        0 (i)      n/a      808,802     r15
+r16   26b3c9c  sign-off   35,633  484     +1.196     0         +0.051         0          0        855,646     r16
+r17   657da4c  sign-off   35,633  484     +1.196     0         +0.051         0          0        855,646     r17
+r19   f0b9527  RTL (j)    35,633  n/a     n/a        n/a       n/a            n/a        n/a      n/a         r19
+r20   f0b9527  gates (k)  35,661  n/a     n/a        n/a       n/a            n/a        n/a      n/a         r20
 ====  =======  =========  ======  ======  =========  ========  =============  =========  =======  ==========  ======
 
 Commit is that of the project tree, and the RTL of r02b to r04 is that of
@@ -90,6 +92,16 @@ the outline fixed at the RTL freeze.
 (i) The congestion map of the placement, whose global route has no edge over
 the adjusted capacity.
 
+(j) The block comparison of releases 1.2 and 2.0 in simulation, on the RTL of
+both releases as released. No layout was made.
+
+(k) Gate-level runs of a copy of release 2.0 with the mantissa gates' reset
+term removed. Cells are those of that copy's synthesis, which synthesis
+counts with the 8 macros, and no layout was made of it.
+
+Spares of release 2.0 are its 484 spare cells, placed by the same script as
+in release 1.x. The rows of r15 to r17 first listed them as 0.
+
 Release 1.0's RTL is frozen at commit 2506cee. The rtl folder has not
 changed since, and every later RTL change names its reason (a report, a
 review finding or a failing test). Release 2.0's RTL is frozen with the
@@ -133,3 +145,7 @@ changes to rtl/v2 likewise name their reason.
   (r16_first_pass.rst)
 * r17: release 2.0's sign-off at its RTL freeze, with its figures recorded
   (r17_frozen_signoff.rst)
+* r19: releases 1.2 and 2.0 compared side by side in simulation, at every
+  output and macro pin in every clock (r19_block_comparison.rst)
+* r20: the gate-level runs of release 2.0 with the mantissa gates' reset term
+  removed (r20_mantissa_reset.rst)
