@@ -34,8 +34,10 @@ r14   7b59a14  synthesis  35,633  0       n/a        n/a       n/a            n/
 r15   26b3c9c  placement  35,633  484     +1.062     0         n/a (h)        0 (i)      n/a      808,802     r15
 r16   26b3c9c  sign-off   35,633  484     +1.196     0         +0.051         0          0        855,646     r16
 r17   657da4c  sign-off   35,633  484     +1.196     0         +0.051         0          0        855,646     r17
+r18   8129f5f  release    48,738  484     +0.610     0         +0.067         0          0 (e)    947,496     r18 (l)
 r19   f0b9527  RTL (j)    35,633  n/a     n/a        n/a       n/a            n/a        n/a      n/a         r19
 r20   f0b9527  gates (k)  35,661  n/a     n/a        n/a       n/a            n/a        n/a      n/a         r20
+r21   376294d  sign-off   35,633  484     +1.196     0         +0.051         0          0 (m)    855,646     r21
 ====  =======  =========  ======  ======  =========  ========  =============  =========  =======  ==========  ======
 
 Commit is that of the project tree, and the RTL of r02b to r04 is that of
@@ -102,6 +104,14 @@ counts with the 8 macros, and no layout was made of it.
 Spares of release 2.0 are its 484 spare cells, placed by the same script as
 in release 1.x. The rows of r15 to r17 first listed them as 0.
 
+(l) The release run of all four releases, stopped in release 1.1's sign-off
+after release 1.0 had signed off again. Its row gives release 1.0's figures.
+It rebuilt all four routed DEFs equal to those of runs r12 and r17.
+
+(m) Release 2.0's sign-off with the release bars, on the layout of runs r17
+and r18. Without the DRC deck's extra rules, which r17 passed on the same
+layout.
+
 Release 1.0's RTL is frozen at commit 2506cee. The rtl folder has not
 changed since, and every later RTL change names its reason (a report, a
 review finding or a failing test). Release 2.0's RTL is frozen with the
@@ -147,5 +157,10 @@ changes to rtl/v2 likewise name their reason.
   (r17_frozen_signoff.rst)
 * r19: releases 1.2 and 2.0 compared side by side in simulation, at every
   output and macro pin in every clock (r19_block_comparison.rst)
+* r18: the release run of all four releases, stopped after release 1.0, with
+  the four routed DEFs rebuilt and the reason for the stop
+  (r18_release_stopped.rst)
 * r20: the gate-level runs of release 2.0 with the mantissa gates' reset term
   removed (r20_mantissa_reset.rst)
+* r21: release 2.0 signed off with the release bars, with the hold margins,
+  worst paths and the extra DRC rules (r21_release_2.0.rst)
