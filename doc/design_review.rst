@@ -201,33 +201,35 @@ Id     Failing case                                   Severity  Fix             
 =====  =============================================  ========  ==============================================  =====================================
 D1     Release 1.2's testbench locked at              serious   Release 2.0's testbench stands at               CI runs lock, design and bench of
        ``tb/ceq_tb.sv`` would make release 1.2's                ``tb/v2/ceq_tb.sv``, equal to the copy that     releases 1.0, 1.1 and 1.2 unchanged;
-       patch stop (hunks already applied), and                  release 1.2's patch makes. Releases 1.x keep    ``signoff lock`` passes
-       releases 1.0 and 1.1 would be signed off                 ``tb/ceq_tb.sv`` and do not run
-       again with a testbench they were not                     ``core_held``.
-       released with
+       patch stop (hunks already applied), and                  release 1.2's patch makes. Releases 1.x keep    ``signoff lock`` passes; release run
+       releases 1.0 and 1.1 would be signed off                 ``tb/ceq_tb.sv`` and do not run ``core_held``.  r18 rebuilds their routed DEFs equal
+       again with a testbench they were not released                                                            to run r12's
+       with
 D2     A bank with an asynchronous reset behind a     serious   A gate in front of registers with an            the locked testbench on the RTL
-       gate that stays shut during reset never                  asynchronous reset is also enabled while the    (``core_held`` reads BUF_DELAY and
-       takes its reset value in simulation:                     reset is asserted, or the bank keeps its        the status registers exactly) and
-       BUF_DELAY would stay 0 and the status                    multiplexer.                                    the gate-level runs from random
-       registers keep their random start in                                                                     starts and all ones
-       gate-level runs
+       gate that stays shut during reset never takes            asynchronous reset is also enabled while the    (``core_held`` reads BUF_DELAY and
+       its reset value in simulation: BUF_DELAY                 reset is asserted, or the bank keeps its        the status registers exactly) and the
+       would stay 0 and the status registers keep               multiplexer.                                    gate-level runs from random starts
+       their random start in gate-level runs                                                                    and all ones (runs r17 and r21);
+                                                                                                                ``make w16-gatesim`` for the mantissa
+                                                                                                                gates (run r20, weakness W16)
 D3     The 40,000-cell aim has little margin, and a   moderate  The cell and power aims are goals of release    per-unit figures before and after
-       locked goal set before the per-unit count                2.0's own configuration. A miss after three     each step in the runs records
-       could not be mended                                      well-founded attempts stays listed with its
-                                                                best figure.
+       locked goal set before the per-unit count                2.0's own configuration. A miss after three     each step (runs r13 and r14); the
+       could not be mended                                      well-founded attempts stays listed with its     release's goals in run r21 (35,633
+                                                                best figure.                                    cells, 37.57 mW)
 D4     With the testbench locked, a new mutant        moderate  A better test is proposed as a change to the    release 2.0's mutant check at each
-       survivor in the changed RTL cannot get a                 locked copy and stands as a pending row until   landing
-       better test                                              it is locked.
-D5     The plan's floorplan table put the backward    minor     Release 2.0 starts from the floorplan as        trial placement's congestion map
-       predictors at 776 um, which overflowed                   built.
-       above the tap macro in run r06; the built
-       floorplan uses 829.92 um
-D6     The plan said every set keeps the same         minor     Reworded: every update takes exactly as many    the locked testbench, which checks
-       update time; it follows the tap store's                  clocks as in release 1.2.                       ``pe_ready`` in the exact cycle
-       phase (16,540 to 17,069 clocks)
-D7     A new outline and new pin positions differ     minor     Release 2.0 is handed off as a new abstract,    release 2.0's views check and
-       from release 1.x's hand-off                              and the integration notes say what changes      integration notes (at its release)
-                                                                for the top.
+       survivor in the changed RTL cannot get a                 locked copy and stands as a pending row until   landing and in run r21 (survivors W2,
+       better test                                              it is locked.                                   W4 and W8 only)
+D5     The plan's floorplan table put the backward    minor     Release 2.0 starts from the floorplan as        trial placement's congestion map (run
+       predictors at 776 um, which overflowed above             built.                                          r15)
+       the tap macro in run r06; the built floorplan
+       uses 829.92 um
+D6     The plan said every set keeps the same update  minor     Reworded: every update takes exactly as many    the locked testbench, which checks
+       time; it follows the tap store's phase                   clocks as in release 1.2.                       ``pe_ready`` in the exact cycle;
+       (16,540 to 17,069 clocks)                                                                                ``make compare`` (run r19)
+D7     A new outline and new pin positions differ     minor     Release 2.0 is handed off as a new abstract,    release 2.0's views check (``make
+       from release 1.x's hand-off                              and the integration notes say what changes for  v2-release-checks``) and the
+                                                                the top.                                        integration notes, section 14, with
+                                                                                                                the pin table (run r21)
 =====  =============================================  ========  ==============================================  =====================================
 
 3 Weaknesses of the checks
@@ -316,24 +318,28 @@ W13    A core reset asserted within the setup time    weakness  None. The reset 
        part of the transfer register loaded, and the            specification states the case. From release     clock edges
        APB side takes the mix                                   1.2 the mix is taken only if the acknowledge
                                                                 still rises at that edge.
-W14    Seven units of release 2.0 are not proved      weakness  None. The differences lie outside what the      make prove-read-b, make unit-mac,
-       equal to release 1.2's by the equivalence                schedule issues, by the arithmetic's ranges     make unit-solver-v2, the locked
-       checker: both work arrays (port b pruned),               and the port-b proof. In 60 side-by-side        testbench, mutants and gate-level
-       the solver (not equal with free inputs,                  simulations of both releases' solvers from      runs; the FIR units by the testbench
-       undecided from reset after 1,800 s), the MAC             reset, ports, MAC operands, results and macro   alone
-       unit (registers moved, undecided), the MAC               pins never differed.
-       array (sums of more than 44 products overflow
-       the 38-bit accumulator) and the FIR lanes and
+W14    Seven units of release 2.0 are not proved      weakness  None. The differences lie outside what the      ``make compare``, releases 1.2 and
+       equal to release 1.2's by the equivalence                schedule issues, by the arithmetic's ranges     2.0 side by side at every output and
+       checker: both work arrays (port b pruned),               and the port-b proof. The whole blocks never    macro pin: no difference in 16 seeds
+       the solver (not equal with free inputs,                  differed side by side.                          of 1,000,000 clocks with 773 tap
+       undecided from reset after 1,800 s), the MAC                                                             updates (run r19); make prove-read-b,
+       unit (registers moved, undecided), the MAC                                                               make unit-mac, make unit-solver-v2,
+       array (sums of more than 44 products overflow                                                            the locked testbench, mutants and
+       the 38-bit accumulator) and the FIR lanes and                                                            gate-level runs
        combiner (ports changed, stream 1 one clock
        later)
 W15    Seven units (register file, configuration      weakness  None. Every clear is released by a              the sign-off's recovery and removal
-       crossing, intake, chip buffer, ingest,                   synchronizer, and the sign-off times recovery   checks
-       schedule and the top) are proved only when an            and removal.
+       crossing, intake, chip buffer, ingest,                   synchronizer, and the sign-off times recovery   checks (run r21); ``make compare``
+       schedule and the top) are proved only when an            and removal.                                    with resets at random times (run r19)
        edge at the release of a clear is not counted
        (race: hold)
-W16    The reset term of the engine's mantissa clock  weakness  None. The term stays in the RTL by the rule of  not covered; no gate-level run was
-       gates removed (review finding D2) passes the             finding D2.                                     made with the term removed
-       engine's unit check, since its simulator
-       applies the asynchronous clear at time zero
+W16    The reset term of the engine's mantissa clock  weakness  None. The term stays in the RTL by the rule of  ``make w16-gatesim`` (run r20): with
+       gates removed (review finding D2) passes the             finding D2. The sign-off's gate-level models    the term removed the locked
+       engine's unit check, the locked testbench and            clear these flip-flops at power-up, and the     testbench, and the gate-level runs
+       the gate-level runs. No test observes the                RTL testbench starts them at 0, so only a       from three random starts and all
+       reset of ``mantissa_q``, ``exponent_q``,                 simulation from a random start without the      ones, all pass
+       ``mantissa_p`` and ``exponent_p`` (40                    term keeps a random value.
+       flip-flops), since every pivot loads them
+       before its scaling reads them.
 =====  =============================================  ========  ==============================================  =====================================
 

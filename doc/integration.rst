@@ -386,7 +386,7 @@ areas, and repair any violation on its own side of the edge.
 
 ``make handoff-1.0`` writes release 1.0's views from the routed database,
 after the layout, and does not rerun any stage of the layout (``make
-handoff`` writes the newest release's, section 12). The files of run r07 are
+handoff`` writes the newest release's, section 14). The files of run r07 are
 listed below with their sizes. The manifest beside them gives the checksum of each.
 
 ====================================  ==========  ====================================================
@@ -608,7 +608,7 @@ Constraints              none
 =======================  ===================================================================
 
 ``make eco-1.2`` builds release 1.2 from release 1.1's database, and ``make
-handoff`` writes its bundle into ``build/handoff-1.2``, with the same files as
+handoff-1.2`` writes its bundle into ``build/handoff-1.2``, with the same files as
 section 10.1. ``make handoff-1.0`` and ``make handoff-1.1`` write the earlier
 releases' bundles. The bundle's timing comparison (``make
 handoff-1.2-check``) passed its 9 comparisons against the sign-off of run r11

@@ -2,7 +2,67 @@
 kiruna-ceq equalizer: release notes
 ===========================================
 
-1 Release 1.2
+1 Release 2.0
+=============
+
+Release 2.0 is an area-recovered derivative of release 1.2 with the same
+function cycle for cycle. It keeps release 1.2's ports, pin edges, clocks,
+modes, port budgets, constraints, eight SRAMs and their address maps, and the
+sequencer's schedule with two MAC units, so every tap update takes exactly as
+many clocks as in release 1.2 and the sample-to-chip latency stays 1,970
+clocks at buffer delay 64. Its RTL contains the status fixes of releases 1.1
+and 1.2 as released.
+
+Release 1.2 holds 48,805 synthesized cells, most of them in registers with an
+enable that recirculate through a multiplexer. Release 2.0 replaces those
+multiplexers by clock gates, one per work-array word and one per register
+bank of at least eight bits, each behind the existing gate wrapper and opened
+while its bank's asynchronous reset is asserted (review table, D2). It also
+removes the port-b read terms of the work arrays that no schedule step reads,
+registers the FIR lane products as two 17-bit sums, shares one adder and
+scaler between the streams, and narrows the MAC accumulators to the 38 bits
+that the arithmetic document's ranges need. The changes and their counts are
+given in run r14. The block then holds 35,633 synthesized cells, 27% fewer,
+and its outline at 56% starting utilization shrinks from 1,880.64 x 1,504.44
+um to 1,809.60 x 1,447.74 um.
+
+The outline and the pin positions change, so release 2.0 is a new abstract
+for the top, not a drop-in for release 1.2 ("kiruna-ceq equalizer:
+integration notes", section 14). Its RTL is ``rtl/v2``, frozen at commit
+7b59a14, with its own design file (``designs/ceq_v2.json``), locked testbench
+(``tb/v2/ceq_tb.sv``) and sign-off configuration (``signoff/ceq_v2.toml``).
+``make v2-gds`` builds its layout, and ``make handoff`` writes its bundle into
+``build/handoff-2.0``, with the abstract and timing models committed under
+``views/2.0/``.
+
+The figures of release 2.0 are listed below.
+
+================================  ===============  ======================  =====
+Figure                            Aim or limit     Measured                Run
+================================  ===============  ======================  =====
+Synthesized cells                 at most 40,000   35,633 (48,805 in 1.2)  r21
+Power, workload, typical corner   at most 50.0 mW  37.57 mW (50.0 in 1.2)  r21
+Setup slack, slow corner          at least 0       +1.196 ns               r21
+Hold slack, fast corner           at least 0       +0.051 ns               r21
+Die                               2,619,820 to     2,619,830 um2           r21
+                                  2,619,840 um2
+Starting utilization              56%              56.12%                  r21
+Chip interval, latency            30, 1,970        30, 1,970 clocks        r21
+Tap update                        at most 20,000   at most 17,069 clocks   r21
+Standard-cell area                                 855,646 um2             r21
+Static IR drop, VDD and VSS       at most 3%       0.051%, 0.048%          r21
+================================  ===============  ======================  =====
+
+Release 2.0 was signed off with the release bars by run r21 of the runs
+table, ``signoff run signoff/ceq_v2.toml --release`` on the layout that a
+clean checkout rebuilds byte for byte (run r18), with nothing open and every
+figure within the record of run r17. Run r17 recorded its figures and ran the
+DRC deck with its extra rules on the same layout. Run r19 compared the whole
+block with release 1.2's side by side, clock by clock, and found no
+difference. The release run over all four releases' configurations is not
+complete (run r18) and stands on the pending list.
+
+2 Release 1.2
 =============
 
 Release 1.2 is release 1.1 with one functional fix, made as a metal-only
@@ -20,7 +80,7 @@ The RTL change is the patch ``eco/acknowledge.patch``, which ``make`` applies
 after release 1.1's to a copy of the RTL. The patch also holds a bench run,
 ``core_held``, that configures and reads the block while the core is held in
 reset. ``make eco-1.2`` runs the change (``eco/acknowledge_eco.tcl``) on
-release 1.1's database, and ``make handoff`` now writes release 1.2's bundle
+release 1.1's database, and ``make handoff-1.2`` writes release 1.2's bundle
 (``make handoff-1.0`` and ``make handoff-1.1`` the earlier ones). Its
 abstract and timing models are committed under ``views/1.2/``. Release 1.2 is
 signed off by its own configuration, ``signoff/ceq_eco2.toml``, with the same
@@ -39,7 +99,7 @@ known values. For the top, release 1.2 replaces the netlist, the timing
 models, the parasitics, the DEF and the GDS, and keeps the abstract and the
 constraints ("kiruna-ceq equalizer: integration notes", section 12).
 
-2 Release 1.1
+3 Release 1.1
 =============
 
 Release 1.1 is release 1.0 with one functional fix, made as a metal-only
@@ -76,7 +136,7 @@ For the top, release 1.1 replaces the netlist, the timing models, the
 parasitics, the DEF and the GDS, and keeps the abstract and the constraints
 ("kiruna-ceq equalizer: integration notes", section 11).
 
-3 Release 1.0
+4 Release 1.0
 =============
 
 Release 1.0 is the block ``ceq`` as signed off and handed to the modem top:
@@ -88,15 +148,16 @@ commit ccef1eb, which gave SIGNOFF PASS with nothing open. Run r07, from
 commit ec0a19e with the same layout, recorded the sign-off's figures and ran
 the DRC deck with its extra rules.
 
-4 Views
+5 Views
 =======
 
-``make handoff`` writes the views below from release 1.2's routed database
-into ``build/handoff-1.2``, with a manifest of their checksums, the commit and
-the run. ``make handoff-1.0`` and ``make handoff-1.1`` write the earlier
-releases' bundles into ``build/handoff`` and ``build/handoff-1.1``. The
-abstract and the timing models are also committed, under ``views/`` for
-release 1.0 and ``views/1.1/`` and ``views/1.2/`` for the others, and each
+``make handoff`` writes the views below from release 2.0's routed database
+into ``build/handoff-2.0``, with a manifest of their checksums, the commit and
+the run. ``make handoff-1.0``, ``make handoff-1.1`` and ``make handoff-1.2``
+write the earlier releases' bundles into ``build/handoff``,
+``build/handoff-1.1`` and ``build/handoff-1.2``. The abstract and the timing
+models are also committed, under ``views/`` for release 1.0 and
+``views/1.1/``, ``views/1.2/`` and ``views/2.0/`` for the others, and each
 release's sign-off proves its own equal to the layout on every run.
 
 =======================  ==================================================
@@ -116,7 +177,7 @@ Parasitics               ``spef/ceq_slow.spef``, ``spef/ceq_typical.spef``,
 How the top uses each view is given in "kiruna-ceq equalizer: integration
 notes", section 10.
 
-5 Changes since the first sign-off
+6 Changes since the first sign-off
 ==================================
 
 The changes since run r05 are listed below.
@@ -134,8 +195,56 @@ The changes since run r05 are listed below.
 * The hand-off bundle stands alone, with parasitics and models extracted as
   the sign-off times each corner, and an abstract with antenna data.
 
-6 Known limitations
+7 Known limitations
 ===================
+
+7.1 Release 2.0
+---------------
+
+The following are known and open in release 2.0.
+
+* Three mutant survivors of the sign-off's draw are argued equivalent at the
+  ports: the reciprocal's ``done`` one clock late (review table, W2), the
+  synchronized pending flag stuck at 1 (W4) and the operand-stage slot
+  register without reset (W8). No better test is proposed, since none can see
+  them at the ports.
+* Logic that nothing reads (W12): the port-b read terms that no schedule step
+  uses were removed (run r14), with a proof that each pruned work array
+  returns the same data as the full one whenever a lane reads port b
+  (``make prove-read-b``). No mutant of the sign-off's draw on release 2.0
+  survives as logic that nothing reads, and no other search for such logic
+  was made.
+* A core reset asserted within the setup time of the ``clk`` edge of a
+  status load can leave the status copy partly loaded (W13), as in release
+  1.2, whose status crossing release 2.0's is proved equal to. No test covers
+  it, and the block comparison keeps reset edges 200 ps from clock edges.
+* Seven units are not proved equal to release 1.2's unit by unit (W14). The
+  whole block was compared with release 1.2's side by side, at every output
+  port and macro pin in every clock, and no difference was found in 16 seeds
+  of 1,000,000 clocks with 773 tap updates (run r19). The comparison is of
+  the RTL, and leaves out scan mode, reset edges near clock edges and clock
+  drift.
+* Seven units are proved equal only when an edge at the release of a clear is
+  not counted (W15). Every clear is released by a synchronizer, and the
+  sign-off times recovery and removal.
+* The engine's mantissa clock gates keep their reset term (finding D2), but
+  with it removed every test still passes (W16). The reset of the 40
+  mantissa and exponent flip-flops is observed by no test, since every pivot
+  loads them before its scaling reads them (run r20).
+* The sign-off's rtl check proves all but 383 of 23,818 compare points, which
+  rest on 20,000 random cycles. All of them are FIR lane product bits.
+* Hold slack at the fast corner is 0.051 ns, at a scan input into a work-array
+  word in mode ``func``.
+* The drc check leaves out the density rules and the SRAMs' insides, and a
+  release run leaves out the extra rules, which run r17 ran on the same GDS.
+  The kit's stricter antenna deck was not run.
+* With ``clk`` stopped while ``presetn`` is released, a gate-level four-state
+  simulation shows unknown status reads, as in release 1.2.
+* The limitations below on extraction, the timing models, LVS, power and
+  antennas across the block's edge hold for release 2.0 as well.
+
+7.2 Releases 1.0 to 1.2
+-----------------------
 
 The following are known and open in releases 1.0, 1.1 and 1.2, except where
 a release is named.
