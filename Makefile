@@ -69,39 +69,80 @@ ci:
 # The hand-off views are built first, since the sign-off holds the committed
 # ones equal to them. The bundle's timing is then compared with the
 # sign-off's report. SIGNOFF_FLAGS may add --release or --record, and RUN
-# names the run in the bundles' manifests. Release 1.0 is signed off first,
-# then releases 1.1 and 1.2, each a metal-only change on the one before, and
-# last release 2.0, the area-recovered derivative with its own layout.
+# names the run in the bundles' manifests.
+#
+# One sign-off runs at a time, each on 8 cores. Release 2.0, the current
+# release, is signed off first, then release 1.0 and its metal-only changes
+# 1.1 and 1.2. Each release's own checks and bundle timing run beside the next
+# release's sign-off, and the bundles are built ahead, so the sign-offs follow
+# each other without a gap. A failed sign-off or check does not stop the
+# others; the target fails at the end.
 signoff: gds eco eco-1.2 v2-gds
 	@mkdir -p $(SIGNOFF_OUT)
-	$(MAKE) --no-print-directory handoff-1.0 RUN=$(RUN)
-	signoff run signoff/ceq.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/ceq > $(SIGNOFF_OUT)/ceq.log 2>&1; \
-	  echo $$? > $(SIGNOFF_OUT)/ceq.status
-	tail -3 $(SIGNOFF_OUT)/ceq.log
-	$(MAKE) --no-print-directory -f checks/checks.mk checks FLOW_BUILD=$(BUILD)
-	$(MAKE) --no-print-directory handoff-1.0-check
-	$(MAKE) --no-print-directory handoff-1.1 RUN=$(RUN)
-	signoff run signoff/ceq_eco.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/ceq_eco > $(SIGNOFF_OUT)/ceq_eco.log 2>&1; \
-	  echo $$? > $(SIGNOFF_OUT)/ceq_eco.status
-	tail -3 $(SIGNOFF_OUT)/ceq_eco.log
-	$(MAKE) --no-print-directory eco-checks
-	$(MAKE) --no-print-directory handoff-1.1-check
-	$(MAKE) --no-print-directory handoff-1.2 RUN=$(RUN)
-	signoff run signoff/ceq_eco2.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/ceq_eco2 > $(SIGNOFF_OUT)/ceq_eco2.log 2>&1; \
-	  echo $$? > $(SIGNOFF_OUT)/ceq_eco2.status
-	tail -3 $(SIGNOFF_OUT)/ceq_eco2.log
-	$(MAKE) --no-print-directory eco-1.2-checks
-	$(MAKE) --no-print-directory handoff-1.2-check
-	$(MAKE) --no-print-directory handoff-2.0 RUN=$(RUN)
-	signoff run signoff/ceq_v2.toml -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/ceq_v2 > $(SIGNOFF_OUT)/ceq_v2.log 2>&1; \
-	  echo $$? > $(SIGNOFF_OUT)/ceq_v2.status
-	tail -3 $(SIGNOFF_OUT)/ceq_v2.log
-	$(MAKE) --no-print-directory v2-release-checks
-	$(MAKE) --no-print-directory handoff-2.0-check
+	$(MAKE) --no-print-directory -k -j 3 signoff-releases RUN=$(RUN)
+	test "$$(cat $(SIGNOFF_OUT)/ceq_v2.status)" = 0
 	test "$$(cat $(SIGNOFF_OUT)/ceq.status)" = 0
 	test "$$(cat $(SIGNOFF_OUT)/ceq_eco.status)" = 0
 	test "$$(cat $(SIGNOFF_OUT)/ceq_eco2.status)" = 0
-	test "$$(cat $(SIGNOFF_OUT)/ceq_v2.status)" = 0
+
+.PHONY: signoff-releases signoff-2.0 signoff-1.0 signoff-1.1 signoff-1.2 \
+        signoff-checks-2.0 signoff-checks-1.0 signoff-checks-1.1 signoff-checks-1.2 \
+        signoff-bundle-2.0 signoff-bundle-1.0 signoff-bundle-1.1 signoff-bundle-1.2
+
+signoff-releases: signoff-checks-2.0 signoff-checks-1.0 signoff-checks-1.1 signoff-checks-1.2
+
+# Each bundle is built by a serial make of its own
+signoff-bundle-2.0:
+	$(MAKE) --no-print-directory -j1 handoff-2.0 RUN=$(RUN)
+
+signoff-bundle-1.0:
+	$(MAKE) --no-print-directory -j1 handoff-1.0 RUN=$(RUN)
+
+signoff-bundle-1.1:
+	$(MAKE) --no-print-directory -j1 handoff-1.1 RUN=$(RUN)
+
+signoff-bundle-1.2:
+	$(MAKE) --no-print-directory -j1 handoff-1.2 RUN=$(RUN)
+
+# The sign-offs, in sequence; a failed one is written to its status file and
+# the next one still runs. The sign-off gets none of this make's job slots.
+signoff-2.0: signoff-bundle-2.0
+	MAKEFLAGS= signoff run signoff/ceq_v2.toml -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/ceq_v2 > $(SIGNOFF_OUT)/ceq_v2.log 2>&1; \
+	  echo $$? > $(SIGNOFF_OUT)/ceq_v2.status
+	tail -3 $(SIGNOFF_OUT)/ceq_v2.log
+
+signoff-1.0: signoff-bundle-1.0 signoff-2.0
+	MAKEFLAGS= signoff run signoff/ceq.toml -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/ceq > $(SIGNOFF_OUT)/ceq.log 2>&1; \
+	  echo $$? > $(SIGNOFF_OUT)/ceq.status
+	tail -3 $(SIGNOFF_OUT)/ceq.log
+
+signoff-1.1: signoff-bundle-1.1 signoff-1.0
+	MAKEFLAGS= signoff run signoff/ceq_eco.toml -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/ceq_eco > $(SIGNOFF_OUT)/ceq_eco.log 2>&1; \
+	  echo $$? > $(SIGNOFF_OUT)/ceq_eco.status
+	tail -3 $(SIGNOFF_OUT)/ceq_eco.log
+
+signoff-1.2: signoff-bundle-1.2 signoff-1.1
+	MAKEFLAGS= signoff run signoff/ceq_eco2.toml -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/ceq_eco2 > $(SIGNOFF_OUT)/ceq_eco2.log 2>&1; \
+	  echo $$? > $(SIGNOFF_OUT)/ceq_eco2.status
+	tail -3 $(SIGNOFF_OUT)/ceq_eco2.log
+
+# Each release's own checks and bundle timing, after its sign-off, by a
+# serial make of their own
+signoff-checks-2.0: signoff-2.0
+	$(MAKE) --no-print-directory -j1 v2-release-checks
+	$(MAKE) --no-print-directory -j1 handoff-2.0-check
+
+signoff-checks-1.0: signoff-1.0
+	$(MAKE) --no-print-directory -j1 -f checks/checks.mk checks FLOW_BUILD=$(BUILD)
+	$(MAKE) --no-print-directory -j1 handoff-1.0-check
+
+signoff-checks-1.1: signoff-1.1
+	$(MAKE) --no-print-directory -j1 eco-checks
+	$(MAKE) --no-print-directory -j1 handoff-1.1-check
+
+signoff-checks-1.2: signoff-1.2
+	$(MAKE) --no-print-directory -j1 eco-1.2-checks
+	$(MAKE) --no-print-directory -j1 handoff-1.2-check
 
 signoff-quick: gds
 	signoff run signoff/ceq.toml --only slack,electrical --out $(SIGNOFF_OUT)/quick
