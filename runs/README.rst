@@ -38,6 +38,7 @@ r18   8129f5f  release    48,738  484     +0.610     0         +0.067         0 
 r19   f0b9527  RTL (j)    35,633  n/a     n/a        n/a       n/a            n/a        n/a      n/a         r19
 r20   f0b9527  gates (k)  35,661  n/a     n/a        n/a       n/a            n/a        n/a      n/a         r20
 r21   376294d  sign-off   35,633  484     +1.196     0         +0.051         0          0 (m)    855,646     r21
+r23   3a51fe6  release    35,633  484     +1.196     0         +0.051         0          0 (e)    855,646     r23 (n)
 ====  =======  =========  ======  ======  =========  ========  =============  =========  =======  ==========  ======
 
 Commit is that of the project tree, and the RTL of r02b to r04 is that of
@@ -112,6 +113,13 @@ It rebuilt all four routed DEFs equal to those of runs r12 and r17.
 and r18. Without the DRC deck's extra rules, which r17 passed on the same
 layout.
 
+(n) The release run of all four releases from one clean checkout, release
+2.0 signed off first. Its row gives release 2.0's figures, and releases 1.0
+to 1.2 gave those of r12. It rebuilt all four routed DEFs equal to those of
+runs r12 and r17. Run r22, the same release run from commit 3b1eaa7 in the
+earlier order, signed off release 1.0 and was lost with its machine in
+release 1.1's sign-off, so it has no row.
+
 Release 1.0's RTL is frozen at commit 2506cee. The rtl folder has not
 changed since, and every later RTL change names its reason (a report, a
 review finding or a failing test). Release 2.0's RTL is frozen with the
@@ -155,12 +163,14 @@ changes to rtl/v2 likewise name their reason.
   (r16_first_pass.rst)
 * r17: release 2.0's sign-off at its RTL freeze, with its figures recorded
   (r17_frozen_signoff.rst)
-* r19: releases 1.2 and 2.0 compared side by side in simulation, at every
-  output and macro pin in every clock (r19_block_comparison.rst)
 * r18: the release run of all four releases, stopped after release 1.0, with
   the four routed DEFs rebuilt and the reason for the stop
   (r18_release_stopped.rst)
+* r19: releases 1.2 and 2.0 compared side by side in simulation, at every
+  output and macro pin in every clock (r19_block_comparison.rst)
 * r20: the gate-level runs of release 2.0 with the mantissa gates' reset term
   removed (r20_mantissa_reset.rst)
 * r21: release 2.0 signed off with the release bars, with the hold margins,
   worst paths and the extra DRC rules (r21_release_2.0.rst)
+* r23: the release run of all four releases, release 2.0 first, with every
+  sign-off, own check and bundle comparison passed (r23_release_run.rst)
