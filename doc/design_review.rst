@@ -202,9 +202,9 @@ Id     Failing case                                   Severity  Fix             
 D1     Release 1.2's testbench locked at              serious   Release 2.0's testbench stands at               CI runs lock, design and bench of
        ``tb/ceq_tb.sv`` would make release 1.2's                ``tb/v2/ceq_tb.sv``, equal to the copy that     releases 1.0, 1.1 and 1.2 unchanged;
        patch stop (hunks already applied), and                  release 1.2's patch makes. Releases 1.x keep    ``signoff lock`` passes; release run
-       releases 1.0 and 1.1 would be signed off                 ``tb/ceq_tb.sv`` and do not run ``core_held``.  r18 rebuilds their routed DEFs equal
-       again with a testbench they were not released                                                            to run r12's
-       with
+       releases 1.0 and 1.1 would be signed off                 ``tb/ceq_tb.sv`` and do not run ``core_held``.  r23 signs them off again with their
+       again with a testbench they were not released                                                            own testbench and rebuilds their
+       with                                                                                                     routed DEFs equal to run r12's
 D2     A bank with an asynchronous reset behind a     serious   A gate in front of registers with an            the locked testbench on the RTL
        gate that stays shut during reset never takes            asynchronous reset is also enabled while the    (``core_held`` reads BUF_DELAY and
        its reset value in simulation: BUF_DELAY                 reset is asserted, or the bank keeps its        the status registers exactly) and the

@@ -40,27 +40,27 @@ The figures of release 2.0 are listed below.
 ================================  ===============  ======================  =====
 Figure                            Aim or limit     Measured                Run
 ================================  ===============  ======================  =====
-Synthesized cells                 at most 40,000   35,633 (48,805 in 1.2)  r21
-Power, workload, typical corner   at most 50.0 mW  37.57 mW (50.0 in 1.2)  r21
-Setup slack, slow corner          at least 0       +1.196 ns               r21
-Hold slack, fast corner           at least 0       +0.051 ns               r21
-Die                               2,619,820 to     2,619,830 um2           r21
+Synthesized cells                 at most 40,000   35,633 (48,805 in 1.2)  r23
+Power, workload, typical corner   at most 50.0 mW  37.57 mW (50.0 in 1.2)  r23
+Setup slack, slow corner          at least 0       +1.196 ns               r23
+Hold slack, fast corner           at least 0       +0.051 ns               r23
+Die                               2,619,820 to     2,619,830 um2           r23
                                   2,619,840 um2
-Starting utilization              56%              56.12%                  r21
-Chip interval, latency            30, 1,970        30, 1,970 clocks        r21
-Tap update                        at most 20,000   at most 17,069 clocks   r21
-Standard-cell area                                 855,646 um2             r21
-Static IR drop, VDD and VSS       at most 3%       0.051%, 0.048%          r21
+Starting utilization              56%              56.12%                  r23
+Chip interval, latency            30, 1,970        30, 1,970 clocks        r23
+Tap update                        at most 20,000   at most 17,069 clocks   r23
+Standard-cell area                                 855,646 um2             r23
+Static IR drop, VDD and VSS       at most 3%       0.051%, 0.048%          r23
 ================================  ===============  ======================  =====
 
-Release 2.0 was signed off with the release bars by run r21 of the runs
-table, ``signoff run signoff/ceq_v2.toml --release`` on the layout that a
-clean checkout rebuilds byte for byte (run r18), with nothing open and every
-figure within the record of run r17. Run r17 recorded its figures and ran the
-DRC deck with its extra rules on the same layout. Run r19 compared the whole
-block with release 1.2's side by side, clock by clock, and found no
-difference. The release run over all four releases' configurations is not
-complete (run r18) and stands on the pending list.
+Release 2.0 was signed off with the release bars by the release run r23 of
+the runs table, ``make signoff SIGNOFF_FLAGS=--release`` from a clean
+checkout, which rebuilt the layouts of all four releases byte for byte and
+signed off each of them with nothing open and every figure within its
+recorded row. Runs r17 and r21 had signed off the same layout before, and run
+r17 recorded its figures and ran the DRC deck with its extra rules on it. Run
+r19 compared the whole block with release 1.2's side by side, clock by
+clock, and found no difference.
 
 2 Release 1.2
 =============
