@@ -113,21 +113,21 @@ lines of the log, by release:
 
 Each bundle's nine comparisons (netlist in both modes and timing model in
 mode ``func``, at three corners) agreed with the sign-off's report within the
-20 ps tolerance. The largest setup and hold differences of each are listed
-below in ps.
+20 ps tolerance. The smallest and largest differences of each, in ps, are
+listed below.
 
-=======  ===========  =====================
-Release  Comparisons  Differences
-=======  ===========  =====================
-2.0      9 passed     -8.9 to +4.5
-1.0      9 passed     -4.2 to +1.9
-1.1      9 passed     -4.2 to +1.9
-1.2      9 passed     -4.2 to +2.0
-=======  ===========  =====================
+=======  ===========  ==============  ==============
+Release  Comparisons  Setup           Hold
+=======  ===========  ==============  ==============
+2.0      9 passed     -8.9 to +3.8    -1.0 to +4.5
+1.0      9 passed     -4.2 to +1.9    -1.0 to -0.0
+1.1      9 passed     -4.2 to +1.9    -1.0 to -0.0
+1.2      9 passed     -4.2 to +2.0    -1.0 to -0.0
+=======  ===========  ==============  ==============
 
-Run r21's record gave release 2.0's bundle an upper difference of +3.8 ps.
-In this run the timing model's hold at the fast corner differs by +4.5 ps.
-Run r21's logs were not kept, so the two were not compared.
+Run r21's record gave release 2.0's differences as -8.9 to +3.8 ps, which
+equals this run's range of setup differences. This run's hold differences
+reach +4.5 ps, at the timing model's fast corner.
 
 3 Cause of the earlier stops
 ============================
