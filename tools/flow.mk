@@ -13,11 +13,11 @@ SRAM_RELEASE  := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 RTL_FILES     := $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
 
 ORFS_RESULTS := $(BUILD)/orfs/results/ihp-sg13g2/ceq/base
-# The skew bound is an option of laypnr's tree builder alone. CTS_ARGS takes
-# the place of the tree's sizes, so they stand in it again; the values are
-# the flow settings'.
+# The skew bound and the slew aim (CTS_MAX_SLEW, where a release sets it) are
+# options of laypnr's tree builder alone. CTS_ARGS takes the place of the
+# tree's sizes, so they stand in it again; the values are the flow settings'.
 LAYOUT_CTS_ARGS := -sink_clustering_size $$(CTS_CLUSTER_SIZE) -distance_between_buffers $$(CTS_BUF_DISTANCE) \
-  -max_skew $$(CTS_MAX_SKEW)
+  -max_skew $$(CTS_MAX_SKEW) $$(if $$(CTS_MAX_SLEW),-max_slew $$(CTS_MAX_SLEW))
 
 # Release 1.x takes flow/config.mk, and each later release names its own
 # settings and the scripts that its stages hash
