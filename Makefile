@@ -18,6 +18,7 @@ include tools/flow.mk
 include handoff.mk
 include eco.mk
 include v2.mk
+include v21.mk
 include compare.mk
 include faults.mk
 include proofs.mk

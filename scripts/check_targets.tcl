@@ -367,9 +367,20 @@ if {$::env(CHECK_STAGE) eq "placement"} {
   }
 
   # Layers: signals up to Metal5, supplies up to TopMetal1, nothing on TopMetal2
-  set channel [open $::env(CHECK_CONFIG)]
-  set config [read $channel]
-  close $channel
+  # A release's settings may include those of the release before it
+  set config_file $::env(CHECK_CONFIG)
+  set config ""
+  while {$config_file ne ""} {
+    set channel [open $config_file]
+    set text [read $channel]
+    close $channel
+    append config $text
+    set folder [file dirname $config_file]
+    set config_file ""
+    if {[regexp -line {^include \$\(dir \$\(DESIGN_CONFIG\)\)(\S+)$} $text -> included]} {
+      set config_file [file join $folder $included]
+    }
+  }
   if {![regexp {MAX_ROUTING_LAYER\s*=\s*Metal5\s} $config]} {
     miss "the flow does not stop signal routing at Metal5"
   }

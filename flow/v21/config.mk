@@ -1,0 +1,43 @@
+# ==============================================================================
+# config.mk
+# Flow settings of release 2.1 by stage
+# ==============================================================================
+
+# Release 2.0's settings hold unless changed below
+include $(dir $(DESIGN_CONFIG))../v2/config.mk
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+
+# Every pin keeps release 2.0's place
+export PRE_IO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/v21/pins.tcl
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+
+# Release 2.0's tree had 2,766 cells in 34 levels for 7,409 flip-flops, and
+# took 7.57 mW, a fifth of the block. Its leaves aimed at the libraries' slew
+# of 84 ps, and its repeaters stood at the delay optimum of about 150 um
+# (0.0043 ns of drive time constant against 2.49 ohm and 0.145 fF per um of
+# clock wire). The flip-flops' clock power is flat up to 170 ps of input
+# slew, and the sign-off allows 150 ps at the typical corner, so the leaves
+# aim at 130 ps at the slow corner. At that aim a buf_8 drives 400 um of clock
+# wire, which sets the repeater distance. Fan-out and skew stay release 2.0's.
+export CTS_MAX_SLEW     = 0.13
+export CTS_BUF_DISTANCE = 400
+
+# Release 2.0's mean register arrivals are restored by root delays, and the
+# constraints are then read again for repair
+export POST_CTS_TCL          = $(PROJECT_DIR)/flow/v21/clock_tree.tcl
+export CLOCK_ROOT_DELAY_CLK  = sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1
+export CLOCK_ROOT_DELAY_PCLK =
+
+# ------------------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------------------
+
+# Spare flip-flops are left off the clock tree (tie) or kept on it (tree)
+export PRE_RESIZE_TCL    = $(PROJECT_DIR)/flow/v21/spares.tcl
+export SPARE_FLOP_CLOCKS ?= tie
