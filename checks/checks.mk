@@ -174,3 +174,57 @@ check-views:
 	  $(foreach corner,slow typical fast,--lib $(VIEWS_BUNDLE)/lib/ceq_$(corner).lib) \
 	  $(foreach lef,$(filter-out %_tech.lef,$(CHECK_LEFS)),--cell-lef $(lef)) \
 	  $(if $(filter 1,$(VIEWS_DIODES)),--input-diodes)
+
+# ------------------------------------------------------------------------------
+# Drop-in for an earlier release
+# ------------------------------------------------------------------------------
+
+# A bundle of make handoff against the committed views of the release that it
+# replaces. The arrivals are release 2.0's clock report on its routed design.
+DROPIN_BUNDLE        ?= build/handoff-2.1
+DROPIN_VIEWS         ?= views/2.0
+DROPIN_LEF           ?= $(DROPIN_BUNDLE)/lef/ceq.lef
+DROPIN_LIB_DIR       ?= $(DROPIN_BUNDLE)/lib
+DROPIN_DATABASE      ?= $(DROPIN_BUNDLE)/db/ceq.odb
+DROPIN_SPEF_DIR      ?= $(DROPIN_BUNDLE)/spef
+DROPIN_SDC           ?= constraints/ceq_func.sdc
+DROPIN_BUILD         ?= build/checks-dropin
+DROPIN_THREADS       ?= 2
+DROPIN_MODEL_CORNERS ?= slow typical fast
+DROPIN_ARRIVALS      ?= clk:slow:3.041 clk:fast:1.264 pclk:slow:1.157 pclk:fast:0.508
+
+DROPIN_ARRIVAL_TOLERANCE     ?= 0.050
+DROPIN_ARC_TOLERANCE         ?= 0.050
+DROPIN_CAPACITANCE_TOLERANCE ?= 10
+
+DROPIN_ARRIVAL_CORNERS := $(sort $(foreach figure,$(DROPIN_ARRIVALS),$(word 2,$(subst :, ,$(figure)))))
+
+.PHONY: check-abstract check-arrivals check-models
+
+check-abstract:
+	@mkdir -p $(DROPIN_BUILD)
+	python3 checks/abstract_compare.py --reference $(DROPIN_VIEWS)/ceq.lef --abstract $(DROPIN_LEF) \
+	  --antenna-report $(DROPIN_BUILD)/antenna.tsv
+
+# A corner whose clock report fails leaves no report, so its figures count as
+# missing
+dropin_clock_report = echo "clock report of $(DROPIN_DATABASE) at corner $(1)"; \
+  CHECK_DATABASE=$(DROPIN_DATABASE) CHECK_CORNER=$(1) CHECK_LIBS="$(call corner_libs,$(1))" \
+  CHECK_SDC=$(DROPIN_SDC) CHECK_RC=$(KIT_PLATFORM)/setRC.tcl CHECK_SPEF=$(DROPIN_SPEF_DIR)/ceq_$(1).spef \
+  CHECK_OUT=$(DROPIN_BUILD)/arrivals/$(1).txt \
+  timeout 1200 $(CHECK_LAYOUT) -threads $(DROPIN_THREADS) -exit checks/clock_report.tcl \
+  > $(DROPIN_BUILD)/arrivals/$(1).log 2>&1 \
+  || { rm -f $(DROPIN_BUILD)/arrivals/$(1).txt; grep "ERROR\|Error\|FAIL" $(DROPIN_BUILD)/arrivals/$(1).log | head -5; \
+       echo "arrivals: clock report of corner $(1) failed"; };
+
+check-arrivals:
+	@mkdir -p $(DROPIN_BUILD)/arrivals
+	rm -f $(DROPIN_BUILD)/arrivals/*.txt
+	@$(foreach corner,$(DROPIN_ARRIVAL_CORNERS),$(call dropin_clock_report,$(corner)))
+	python3 checks/arrival_compare.py --reference $(DROPIN_ARRIVALS) --tolerance $(DROPIN_ARRIVAL_TOLERANCE) \
+	  $(foreach corner,$(DROPIN_ARRIVAL_CORNERS),--report $(corner) $(DROPIN_BUILD)/arrivals/$(corner).txt)
+
+check-models:
+	python3 checks/model_compare.py --arc-tolerance $(DROPIN_ARC_TOLERANCE) \
+	  --capacitance-tolerance $(DROPIN_CAPACITANCE_TOLERANCE) \
+	  $(foreach corner,$(DROPIN_MODEL_CORNERS),--corner $(corner) $(DROPIN_VIEWS)/ceq_$(corner).lib $(DROPIN_LIB_DIR)/ceq_$(corner).lib)
