@@ -19,6 +19,7 @@ include handoff.mk
 include eco.mk
 include v2.mk
 include v21.mk
+include activity.mk
 include compare.mk
 include faults.mk
 include proofs.mk
@@ -72,27 +73,31 @@ ci:
 # sign-off's report. SIGNOFF_FLAGS may add --release or --record, and RUN
 # names the run in the bundles' manifests.
 #
-# One sign-off runs at a time, each on 8 cores. Release 2.0, the current
-# release, is signed off first, then release 1.0 and its metal-only changes
-# 1.1 and 1.2. Each release's own checks and bundle timing run beside the next
-# release's sign-off, and the bundles are built ahead, so the sign-offs follow
-# each other without a gap. A failed sign-off or check does not stop the
+# One sign-off runs at a time, each on 8 cores. Release 2.1, the current
+# release, is signed off first, then release 2.0, then release 1.0 and its
+# metal-only changes 1.1 and 1.2. Each release's own checks and bundle timing
+# run beside the next release's sign-off, and the bundles are built ahead, so
+# the sign-offs follow each other without a gap. A failed sign-off or check does not stop the
 # others; the target fails at the end.
-signoff: gds eco eco-1.2 v2-gds
+signoff: gds eco eco-1.2 v2-gds v21-gds
 	@mkdir -p $(SIGNOFF_OUT)
 	$(MAKE) --no-print-directory -k -j 3 signoff-releases RUN=$(RUN)
+	test "$$(cat $(SIGNOFF_OUT)/ceq_v21.status)" = 0
 	test "$$(cat $(SIGNOFF_OUT)/ceq_v2.status)" = 0
 	test "$$(cat $(SIGNOFF_OUT)/ceq.status)" = 0
 	test "$$(cat $(SIGNOFF_OUT)/ceq_eco.status)" = 0
 	test "$$(cat $(SIGNOFF_OUT)/ceq_eco2.status)" = 0
 
-.PHONY: signoff-releases signoff-2.0 signoff-1.0 signoff-1.1 signoff-1.2 \
-        signoff-checks-2.0 signoff-checks-1.0 signoff-checks-1.1 signoff-checks-1.2 \
-        signoff-bundle-2.0 signoff-bundle-1.0 signoff-bundle-1.1 signoff-bundle-1.2
+.PHONY: signoff-releases signoff-2.1 signoff-2.0 signoff-1.0 signoff-1.1 signoff-1.2 \
+        signoff-checks-2.1 signoff-checks-2.0 signoff-checks-1.0 signoff-checks-1.1 signoff-checks-1.2 \
+        signoff-bundle-2.1 signoff-bundle-2.0 signoff-bundle-1.0 signoff-bundle-1.1 signoff-bundle-1.2
 
-signoff-releases: signoff-checks-2.0 signoff-checks-1.0 signoff-checks-1.1 signoff-checks-1.2
+signoff-releases: signoff-checks-2.1 signoff-checks-2.0 signoff-checks-1.0 signoff-checks-1.1 signoff-checks-1.2
 
 # Each bundle is built by a serial make of its own
+signoff-bundle-2.1:
+	$(MAKE) --no-print-directory -j1 handoff-2.1 RUN=$(RUN)
+
 signoff-bundle-2.0:
 	$(MAKE) --no-print-directory -j1 handoff-2.0 RUN=$(RUN)
 
@@ -107,7 +112,12 @@ signoff-bundle-1.2:
 
 # The sign-offs, in sequence; a failed one is written to its status file and
 # the next one still runs. The sign-off gets none of this make's job slots.
-signoff-2.0: signoff-bundle-2.0
+signoff-2.1: signoff-bundle-2.1
+	MAKEFLAGS= signoff run signoff/ceq_v21.toml -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/ceq_v21 > $(SIGNOFF_OUT)/ceq_v21.log 2>&1; \
+	  echo $$? > $(SIGNOFF_OUT)/ceq_v21.status
+	tail -3 $(SIGNOFF_OUT)/ceq_v21.log
+
+signoff-2.0: signoff-bundle-2.0 signoff-2.1
 	MAKEFLAGS= signoff run signoff/ceq_v2.toml -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/ceq_v2 > $(SIGNOFF_OUT)/ceq_v2.log 2>&1; \
 	  echo $$? > $(SIGNOFF_OUT)/ceq_v2.status
 	tail -3 $(SIGNOFF_OUT)/ceq_v2.log
@@ -129,6 +139,10 @@ signoff-1.2: signoff-bundle-1.2 signoff-1.1
 
 # Each release's own checks and bundle timing, after its sign-off, by a
 # serial make of their own
+signoff-checks-2.1: signoff-2.1
+	$(MAKE) --no-print-directory -j1 v21-release-checks
+	$(MAKE) --no-print-directory -j1 handoff-2.1-check
+
 signoff-checks-2.0: signoff-2.0
 	$(MAKE) --no-print-directory -j1 v2-release-checks
 	$(MAKE) --no-print-directory -j1 handoff-2.0-check

@@ -79,18 +79,12 @@ v2-signoff: v2-gds
 # Hand-off bundle
 # ------------------------------------------------------------------------------
 
-# Release 2.0 is the newest release, so make handoff builds its bundle. It is
-# a new abstract, with its own outline and pins.
+# Release 2.0 is a new abstract, with its own outline and pins. Its bundle
+# keeps its target by name; make handoff builds the newest release's.
 HANDOFF_2_0 := HANDOFF=build/handoff-2.0 HANDOFF_RESULTS=$(V2_BUILD)/orfs/results/ihp-sg13g2/ceq/base \
   HANDOFF_DESIGN=$(V2_DESIGN) HANDOFF_VIEWS=views/2.0 HANDOFF_SIGNOFF=$(SIGNOFF_OUT)/ceq_v2
 
-.PHONY: handoff handoff-check handoff-views handoff-2.0 handoff-2.0-check handoff-2.0-views v2-release-checks
-
-handoff: handoff-2.0
-
-handoff-check: handoff-2.0-check
-
-handoff-views: handoff-2.0-views
+.PHONY: handoff-2.0 handoff-2.0-check handoff-2.0-views v2-release-checks
 
 handoff-2.0: v2-gds
 	$(MAKE) --no-print-directory handoff-bundle $(HANDOFF_2_0) HANDOFF_RUN=$(RUN)

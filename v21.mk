@@ -43,10 +43,10 @@ $(V21_BUILD)/design.json: designs/ceq_v21.json
 # and its pins at release 2.0's places
 V21_FLOW := BUILD=$(V21_BUILD) DESIGN_JSON=$(V21_DESIGN) THREADS=8 FLOW_CONFIG=flow/v21/config.mk \
   FLOOR_SCRIPTS="flow/v2/config.mk flow/v21/config.mk flow/v2/floorplan.tcl flow/scan_swap.tcl flow/macros.tcl \
-                 flow/v2/macros.tcl flow/pdn.tcl flow/tracks.tcl flow/v2/fastroute.tcl" \
+                 flow/v2/macros.tcl flow/pdn.tcl flow/tracks.tcl flow/v21/fastroute.tcl" \
   PLACE_SCRIPTS="flow/v2/scan_stitch.tcl flow/scan_stitch.tcl flow/v21/pins.tcl flow/v21/pins_2.0.tcl" \
-  RESIZE_SCRIPTS="flow/spares.tcl flow/v21/spares.tcl" CTS_SCRIPTS="flow/clock_repair.tcl flow/v21/clock_tree.tcl" \
-  ROUTING_SCRIPT=flow/v2/fastroute.tcl
+  RESIZE_SCRIPTS="flow/spares.tcl flow/v21/spares.tcl" CTS_SCRIPTS="flow/clock_repair.tcl flow/v21/clock_tree.tcl flow/v21/sizing.tcl" \
+  ROUTING_SCRIPT=flow/v21/fastroute.tcl
 
 V21_STAGES := v21-synth v21-floorplan v21-place v21-cts v21-grt v21-route v21-gds v21-ci-flow v21-equivalence
 
@@ -62,3 +62,95 @@ $(V21_STAGES): $(V21_BUILD)/rtl/patched $(V21_DESIGN)
 v21-early: $(V21_BUILD)/rtl/patched
 	$(MAKE) --no-print-directory $(V21_FLOW) $(V21_BUILD)/placed.def
 	signoff run signoff/ceq_v21.toml -j 8 --early $(V21_BUILD)/placed.def --out build/signoff/v21-early
+
+# ------------------------------------------------------------------------------
+# Power split of a routed layout
+# ------------------------------------------------------------------------------
+
+# The power check's groups, the flip-flops by unit from its instance table and
+# the clock tree's cells by level and purpose, for release 2.0's layout
+# (power-split-2.0), release 2.1's (power-split-2.1) or a step's build folder
+.PHONY: power-split power-split-2.0 power-split-2.1
+
+power-split-2.0:
+	$(MAKE) --no-print-directory power-split POWER_BUILD=build/v2 POWER_SIGNOFF=$(SIGNOFF_OUT)/ceq_v2 POWER_OUT=build/power-2.0
+
+power-split-2.1:
+	$(MAKE) --no-print-directory power-split POWER_BUILD=$(V21_BUILD) POWER_SIGNOFF=$(SIGNOFF_OUT)/ceq_v21 POWER_OUT=$(V21_BUILD)/power
+
+power-split:
+	@mkdir -p $(POWER_OUT)
+	python3 scripts/power_units.py $(POWER_SIGNOFF)/power/instances.tsv --report $(POWER_SIGNOFF)/report.json \
+	  > $(POWER_OUT)/units.txt
+	cat $(POWER_OUT)/units.txt
+	TREE_MACROS=$(POWER_BUILD)/macros TREE_DEF=$(POWER_BUILD)/final.def TREE_POWER=$(POWER_SIGNOFF)/power/instances.tsv \
+	  TREE_LIST=$(POWER_OUT)/tree_cells.tsv openroad -no_init -no_splash -exit scripts/clock_tree.tcl \
+	  > $(POWER_OUT)/tree.log 2>&1 || { grep "FAIL\|Error" $(POWER_OUT)/tree.log; exit 1; }
+	sed -n '/^CLOCK TREE /,/^CLOCK TREE DONE/p' $(POWER_OUT)/tree.log | tee $(POWER_OUT)/tree.txt
+	grep -q "^CLOCK TREE DONE" $(POWER_OUT)/tree.txt
+
+# ------------------------------------------------------------------------------
+# Own checks on the layout
+# ------------------------------------------------------------------------------
+
+# Each check takes the latest stage of release 2.1's build
+.PHONY: v21-checks v21-release-checks v21-dropin-checks test-status-v21
+
+v21-checks: $(V21_BUILD)/rtl/patched
+	$(MAKE) --no-print-directory -f checks/checks.mk check-withdrawn check-util check-read check-scan check-xprop \
+	  FLOW_BUILD=$(V21_BUILD) CHECK_DESIGN=$(V21_DESIGN) CHECK_BUILD=build/checks-v21
+
+# The status handshake test on release 2.1's RTL
+test-status-v21: $(V21_BUILD)/rtl/patched
+	$(MAKE) --no-print-directory test-status-v2 STATUS_V2_RTL=$(V21_BUILD)/rtl STATUS_V2_OUT=build/status/v21
+
+# ------------------------------------------------------------------------------
+# Whole sign-off and own checks of the routed design
+# ------------------------------------------------------------------------------
+
+v21-signoff: v21-gds
+	signoff run signoff/ceq_v21.toml -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/ceq_v21
+	$(MAKE) --no-print-directory v21-release-checks
+
+# ------------------------------------------------------------------------------
+# Hand-off bundle
+# ------------------------------------------------------------------------------
+
+# Release 2.1 is the newest release, so make handoff builds its bundle, and
+# release 2.0's keeps its target by name. It is a drop-in for release 2.0.
+HANDOFF_2_1 := HANDOFF=build/handoff-2.1 HANDOFF_RESULTS=$(V21_BUILD)/orfs/results/ihp-sg13g2/ceq/base \
+  HANDOFF_DESIGN=$(V21_DESIGN) HANDOFF_VIEWS=views/2.1 HANDOFF_SIGNOFF=$(SIGNOFF_OUT)/ceq_v21
+
+.PHONY: handoff handoff-check handoff-views handoff-2.1 handoff-2.1-check handoff-2.1-views
+
+handoff: handoff-2.1
+
+handoff-check: handoff-2.1-check
+
+handoff-views: handoff-2.1-views
+
+handoff-2.1: v21-gds
+	$(MAKE) --no-print-directory handoff-bundle $(HANDOFF_2_1) HANDOFF_RUN=$(RUN)
+
+handoff-2.1-check:
+	$(MAKE) --no-print-directory handoff-bundle-check $(HANDOFF_2_1)
+
+handoff-2.1-views:
+	$(MAKE) --no-print-directory handoff-bundle-views $(HANDOFF_2_1)
+
+# ------------------------------------------------------------------------------
+# Own checks of the release
+# ------------------------------------------------------------------------------
+
+# The layout checks, the clock report, the edge diodes and the views against
+# the layout on the bundle of make handoff-2.1, then the bundle against release
+# 2.0's views as a drop-in
+v21-release-checks: v21-checks
+	$(MAKE) --no-print-directory -f checks/checks.mk check-clocks check-diodes check-views \
+	  FLOW_BUILD=$(V21_BUILD) CHECK_DESIGN=$(V21_DESIGN) CHECK_BUILD=build/checks-v21 \
+	  VIEWS_BUNDLE=build/handoff-2.1 VIEWS_RTL=$(V21_BUILD)/rtl/ceq.sv CLOCK_SPEF_DIR=build/handoff-2.1/spef
+	$(MAKE) --no-print-directory v21-dropin-checks
+
+v21-dropin-checks:
+	$(MAKE) --no-print-directory -f checks/checks.mk check-abstract check-arrivals check-models \
+	  CHECK_DESIGN=$(V21_DESIGN) DROPIN_BUNDLE=build/handoff-2.1 DROPIN_VIEWS=views/2.0 DROPIN_BUILD=build/checks-v21/dropin

@@ -23,7 +23,29 @@ UNITS = [
 
 parser = argparse.ArgumentParser()
 parser.add_argument("table", help="instance power table of the sign-off's power check")
+parser.add_argument("--report", help="the sign-off's report, for the power by group")
 args = parser.parse_args()
+
+# Groups as the power check gives them
+GROUPS = [
+    ("Clock network", "clock_power_mw"),
+    ("Sequential",    "sequential_power_mw"),
+    ("Combinational", "combinational_power_mw"),
+    ("Macros",        "macro_power_mw"),
+    ("Total",         "power_mw"),
+]
+if args.report:
+    import json
+    with open(args.report) as channel:
+        figures = json.load(channel)["figures"]
+    missing = [key for _, key in GROUPS if key not in figures]
+    if missing:
+        sys.exit(f"POWER UNITS FAIL: {args.report} has no figure {', '.join(missing)}")
+    print(f"{'Group':34s} {'Power (mW)':>22s}")
+    for group, key in GROUPS:
+        print(f"{group:34s} {figures[key]:22.2f}")
+    print(f"{'Leakage':34s} {figures['leakage_power_mw']:22.2f}")
+    print()
 
 flops = {name: [0, 0.0] for name, _ in UNITS}
 with open(args.table) as channel:

@@ -30,14 +30,14 @@ proc input_loads {net} {
 }
 
 # ------------------------------------------------------------------------------
-# pclk branch cells
+# pclk tree cells
 # ------------------------------------------------------------------------------
 
-# Built to clk's slew aim, the small pclk tree reaches its registers about
-# 0.16 ns later than release 2.0's at the slow corner. Its branch cells, those
-# that drive only other tree cells, are sized one step up, which brings it
-# back within 0.03 ns at placement.
-set upsized {}
+# Built to clk's slew aim, the small pclk tree reached its registers from
+# 0.17 ns before to 0.18 ns after release 2.0's at the slow corner, from one
+# placement to the next. Every cell of it is sized one step up, so that it
+# comes early, and its root delay then sets the arrival.
+set upsized 0
 set frontier [list [[$block findBTerm pclk] getNet]]
 while {[llength $frontier]} {
   set next {}
@@ -47,24 +47,16 @@ while {[llength $frontier]} {
       if {![tree_cell $inst]} {
         continue
       }
-      set out [output_net $inst]
-      set branch 1
-      foreach sink [input_loads $out] {
-        if {![tree_cell [$sink getInst]]} {
-          set branch 0
-        }
+      if {[regexp {^sg13g2_(buf|inv)_(\d+)$} [[$inst getMaster] getName] -> kind size] && $size < 16} {
+        $inst swapMaster [$db findMaster sg13g2_${kind}_[expr {$size * 2}]]
+        incr upsized
       }
-      if {$branch && [regexp {^sg13g2_(buf|inv)_(\d+)$} [[$inst getMaster] getName] -> kind size] && $size < 16} {
-        set bigger [$db findMaster sg13g2_${kind}_[expr {$size * 2}]]
-        $inst swapMaster $bigger
-        lappend upsized [$inst getName]
-      }
-      lappend next $out
+      lappend next [output_net $inst]
     }
   }
   set frontier $next
 }
-puts "clock_tree: [llength $upsized] pclk branch cells sized up"
+puts "clock_tree: $upsized pclk tree cells sized up"
 
 # ------------------------------------------------------------------------------
 # Root delays
@@ -93,7 +85,7 @@ foreach {clock masters} [list clk $::env(CLOCK_ROOT_DELAY_CLK) pclk $::env(CLOCK
     set inst [odb::dbInst_create $block $master "${clock}_root_delay_$index"]
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
-    set net [odb::dbNet_create $block "${clock}_root_delay_$index"]
+    set net [odb::dbNet_create $block "${clock}_root_delay_net_$index"]
     $net setSigType CLOCK
     [$inst findITerm A] connect $previous
     [$inst findITerm X] connect $net
@@ -113,3 +105,8 @@ foreach inst $root_cells {
 }
 
 source [file join [file dirname [info script]] .. clock_repair.tcl]
+
+# Downsizing for power, where the release takes it
+if {$::env(SIZING_SETUP_MARGIN) ne ""} {
+  source [file join [file dirname [info script]] sizing.tcl]
+}

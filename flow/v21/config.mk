@@ -10,6 +10,9 @@ include $(dir $(DESIGN_CONFIG))../v2/config.mk
 # Placement
 # ------------------------------------------------------------------------------
 
+# Release 2.0's routing layers, with more Metal2 capacity for the tree's trunk
+export FASTROUTE_TCL = $(PROJECT_DIR)/flow/v21/fastroute.tcl
+
 # Every pin keeps release 2.0's place
 export PRE_IO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/v21/pins.tcl
 
@@ -31,7 +34,7 @@ export CTS_BUF_DISTANCE = 400
 # Release 2.0's mean register arrivals are restored by root delays, and the
 # constraints are then read again for repair
 export POST_CTS_TCL          = $(PROJECT_DIR)/flow/v21/clock_tree.tcl
-export CLOCK_ROOT_DELAY_CLK  = sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1
+export CLOCK_ROOT_DELAY_CLK  = sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1
 export CLOCK_ROOT_DELAY_PCLK =
 
 # ------------------------------------------------------------------------------
@@ -41,3 +44,11 @@ export CLOCK_ROOT_DELAY_PCLK =
 # Spare flip-flops are left off the clock tree (tie) or kept on it (tree)
 export PRE_RESIZE_TCL    = $(PROJECT_DIR)/flow/v21/spares.tcl
 export SPARE_FLOP_CLOCKS ?= tie
+
+# ------------------------------------------------------------------------------
+# Sizing
+# ------------------------------------------------------------------------------
+
+# Cells off the critical paths are downsized after the tree's repair, down to
+# this setup slack at placement; empty leaves the sizes as repaired
+export SIZING_SETUP_MARGIN ?= 0.4
