@@ -20,7 +20,14 @@ V2_RTL      := $(wildcard rtl/v2/*.sv)
 
 v21-rtl: $(V21_BUILD)/rtl/patched
 
-$(V21_BUILD)/rtl/patched: $(V2_RTL) $(V21_PATCHES)
+# The copy is made again whenever the sources or the list of patches change,
+# also when a patch is taken out
+$(V21_BUILD)/rtl.sha: FORCE
+	@mkdir -p $(@D)
+	@{ sha256sum $(V2_RTL) $(V21_PATCHES) | sed 's/ .*//'; echo '$(V21_PATCHES)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: release 2.1's RTL changed"; fi
+
+$(V21_BUILD)/rtl/patched: $(V21_BUILD)/rtl.sha
 	rm -rf $(V21_BUILD)/rtl
 	mkdir -p $(V21_BUILD)/rtl/rtl/v2
 	cp $(V2_RTL) $(V21_BUILD)/rtl/rtl/v2/
@@ -45,7 +52,8 @@ V21_FLOW := BUILD=$(V21_BUILD) DESIGN_JSON=$(V21_DESIGN) THREADS=8 FLOW_CONFIG=f
   FLOOR_SCRIPTS="flow/v2/config.mk flow/v21/config.mk flow/v2/floorplan.tcl flow/scan_swap.tcl flow/macros.tcl \
                  flow/v2/macros.tcl flow/pdn.tcl flow/tracks.tcl flow/v21/fastroute.tcl" \
   PLACE_SCRIPTS="flow/v2/scan_stitch.tcl flow/scan_stitch.tcl flow/v21/pins.tcl flow/v21/pins_2.0.tcl" \
-  RESIZE_SCRIPTS="flow/spares.tcl flow/v21/spares.tcl" CTS_SCRIPTS="flow/clock_repair.tcl flow/v21/clock_tree.tcl flow/v21/sizing.tcl" \
+  RESIZE_SCRIPTS="flow/spares.tcl flow/v21/spares.tcl" \
+  CTS_SCRIPTS="flow/clock_repair.tcl flow/v21/clock_tree.tcl flow/v21/sizing.tcl" \
   ROUTING_SCRIPT=flow/v21/fastroute.tcl
 
 V21_STAGES := v21-synth v21-floorplan v21-place v21-cts v21-grt v21-route v21-gds v21-ci-flow v21-equivalence

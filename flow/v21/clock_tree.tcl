@@ -33,30 +33,63 @@ proc input_loads {net} {
 # pclk tree cells
 # ------------------------------------------------------------------------------
 
-# Built to clk's slew aim, the small pclk tree reached its registers from
-# 0.17 ns before to 0.18 ns after release 2.0's at the slow corner, from one
-# placement to the next. Every cell of it is sized one step up, so that it
-# comes early, and its root delay then sets the arrival.
+# Built to clk's slew aim, the small pclk tree reached its registers 0.17 ns
+# later than release 2.0's at the slow corner, 0.09 ns with its cells one size
+# up. Every cell of it is sized two steps up, to at most a 16x drive, which
+# brings the estimate at placement within 0.04 ns.
 set upsized 0
-set frontier [list [[$block findBTerm pclk] getNet]]
-while {[llength $frontier]} {
-  set next {}
-  foreach net $frontier {
-    foreach load [input_loads $net] {
-      set inst [$load getInst]
-      if {![tree_cell $inst]} {
-        continue
+foreach step {1 2} {
+  set frontier [list [[$block findBTerm pclk] getNet]]
+  while {[llength $frontier]} {
+    set next {}
+    foreach net $frontier {
+      foreach load [input_loads $net] {
+        set inst [$load getInst]
+        if {![tree_cell $inst]} {
+          continue
+        }
+        if {[regexp {^sg13g2_(buf|inv)_(\d+)$} [[$inst getMaster] getName] -> kind size] && $size < 16} {
+          $inst swapMaster [$db findMaster sg13g2_${kind}_[expr {$size * 2}]]
+          incr upsized
+        }
+        lappend next [output_net $inst]
       }
-      if {[regexp {^sg13g2_(buf|inv)_(\d+)$} [[$inst getMaster] getName] -> kind size] && $size < 16} {
-        $inst swapMaster [$db findMaster sg13g2_${kind}_[expr {$size * 2}]]
-        incr upsized
-      }
-      lappend next [output_net $inst]
     }
+    set frontier $next
   }
-  set frontier $next
 }
-puts "clock_tree: $upsized pclk tree cells sized up"
+puts "clock_tree: $upsized steps up on pclk tree cells"
+
+# Its single buffers that stand within 60 um of the one tree cell they drive
+# only delay their branch. They are taken out, which spreads pclk's registers
+# further within its 26 ns period and brings its mean arrival 0.03 ns earlier.
+set removed 0
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set in  [[$inst findITerm A] getNet]
+  set out [[$inst findITerm X] getNet]
+  if {$in eq "NULL" || $out eq "NULL" || ![string match *pclk* [$out getName]]} {
+    continue
+  }
+  set loads [input_loads $out]
+  if {[llength $loads] != 1 || ![tree_cell [[lindex $loads 0] getInst]]} {
+    continue
+  }
+  lassign [$inst getLocation] x0 y0
+  lassign [[[lindex $loads 0] getInst] getLocation] x1 y1
+  if {abs($x1 - $x0) + abs($y1 - $y0) >= 60.0 * [$block getDbUnitsPerMicron]} {
+    continue
+  }
+  set load [lindex $loads 0]
+  $load disconnect
+  $load connect $in
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $out
+  incr removed
+}
+puts "clock_tree: $removed single pclk buffers taken out"
 
 # ------------------------------------------------------------------------------
 # Root delays

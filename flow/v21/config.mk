@@ -34,7 +34,7 @@ export CTS_BUF_DISTANCE = 400
 # Release 2.0's mean register arrivals are restored by root delays, and the
 # constraints are then read again for repair
 export POST_CTS_TCL          = $(PROJECT_DIR)/flow/v21/clock_tree.tcl
-export CLOCK_ROOT_DELAY_CLK  = sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1
+export CLOCK_ROOT_DELAY_CLK  = sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_1
 export CLOCK_ROOT_DELAY_PCLK =
 
 # ------------------------------------------------------------------------------
@@ -49,6 +49,8 @@ export SPARE_FLOP_CLOCKS ?= tie
 # Sizing
 # ------------------------------------------------------------------------------
 
-# Cells off the critical paths are downsized after the tree's repair, down to
-# this setup slack at placement; empty leaves the sizes as repaired
-export SIZING_SETUP_MARGIN ?= 0.4
+# Cells off the critical paths may be downsized after the tree's repair, down
+# to this setup slack at placement. On the layout with the stage gates and tied
+# spares, a margin of 0.4 ns downsized 880 cells and rebuilt 46 logic cones
+# for 0.05 mW and 0.8 ns of setup slack, so the sizes stay as repaired.
+export SIZING_SETUP_MARGIN ?=
