@@ -150,12 +150,18 @@ def prepare(arguments):
     golden = module_ports(folder / "golden.json", arguments.top)
     candidate = module_ports(folder / "candidate.json", arguments.top)
 
-    # Test inputs are held at 0 wherever release 2.0 has them, since a new
-    # clock gate opens on them. One that only release 2.0 has is tied off in
+    # Test inputs are held at 0 wherever the candidate has them, since a new
+    # clock gate opens on them. One that only the candidate has is tied off in
     # its netlist, and one that both have is held by the job.
     held = [name for name in TEST_INPUTS if candidate.get(name) == ("input", 1)]
     tied = [name for name in held if name not in golden]
-    found = port_changes(golden, candidate, tied)
+
+    # An output that only the candidate has is taken off its netlist. The
+    # unit's ports changed, so it is built into the unit above, whose line
+    # covers that output.
+    dropped = [name for name, (direction, _width) in candidate.items()
+               if direction == "output" and name not in golden]
+    found = port_changes(golden, candidate, tied + dropped)
     if found:
         stop(folder, "ports changed: " + ", ".join(found))
         return
@@ -165,6 +171,7 @@ def prepare(arguments):
     (folder / "clocks.txt").write_text(
         " ".join(f"{name}:{CLOCK_PERIODS.get(name, CORE_PERIOD)}" for name in clocks) + "\n")
     (folder / "tied.txt").write_text(" ".join(tied) + "\n")
+    (folder / "dropped.txt").write_text(" ".join(dropped) + "\n")
     (folder / "held.txt").write_text(" ".join(held) + "\n")
 
     findings = folder / "in" / "ref.found"
@@ -202,25 +209,36 @@ def prepare(arguments):
     (folder / "job.yaml").write_text("\n".join(lines) + "\n")
 
 
+def remove_port(text, top, name):
+    header = re.search(rf"^module\s+{re.escape(top)}\s*\((.*?)\);", text, re.S | re.M)
+    ports = [port.strip() for port in header.group(1).split(",")]
+    if name not in ports:
+        raise SystemExit(f"tie: {name} is no port of {top}")
+    ports.remove(name)
+    return text[:header.start(1)] + ", ".join(ports) + text[header.end(1):]
+
+
 def tie(arguments):
     # The synthesized netlist is kept as netlist_synth.v, and the proof reads
-    # a copy in which each tied input is a wire at 0.
+    # a copy in which each tied input is a wire at 0 and each dropped output
+    # a plain wire.
     folder = pathlib.Path(arguments.folder)
     netlist = folder / "in" / "netlist.v"
     text = netlist.read_text()
     (folder / "netlist_synth.v").write_text(text)
-    tied = (folder / "tied.txt").read_text().split()
-    for name in tied:
-        header = re.search(rf"^module\s+{re.escape(arguments.top)}\s*\((.*?)\);", text, re.S | re.M)
-        ports = [port.strip() for port in header.group(1).split(",")]
-        if name not in ports:
-            raise SystemExit(f"tie: {name} is no port of {arguments.top}")
-        ports.remove(name)
-        text = text[:header.start(1)] + ", ".join(ports) + text[header.end(1):]
+    for name in (folder / "tied.txt").read_text().split():
+        text = remove_port(text, arguments.top, name)
         text, count = re.subn(rf"^(\s*)input\s+{re.escape(name)}\s*;",
                               rf"\1wire {name};\n\1assign {name} = 1'b0;", text, count=1, flags=re.M)
         if count != 1:
             raise SystemExit(f"tie: no input declaration of {name}")
+    dropped = folder / "dropped.txt"
+    for name in (dropped.read_text().split() if dropped.exists() else []):
+        text = remove_port(text, arguments.top, name)
+        text, count = re.subn(rf"^(\s*)output(\s+\[[^\]]*\])?\s+{re.escape(name)}\s*;",
+                              rf"\1wire\2 {name};", text, count=1, flags=re.M)
+        if count != 1:
+            raise SystemExit(f"tie: no output declaration of {name}")
     netlist.write_text(text)
 
 
@@ -259,6 +277,29 @@ def race(arguments):
     (folder / "job_race.yaml").write_text(job)
 
 
+def after_reset(arguments):
+    # A unit that differs only from some power-up is tried again from the
+    # reset that the checker names, held for one clock. Every reset of the
+    # block is asserted from power-up, so the line says proved after reset.
+    folder = pathlib.Path(arguments.folder)
+    if read_code(folder, "eqcheck") != 2:
+        return
+    details = [reason.get("detail", "") for reason in read_report(folder, "report.json").get("reasons", [])
+               if isinstance(reason, dict) and reason.get("code") == "no-reset"]
+    named = re.search(r"after a reset \(([^)]*)\)", details[0]) if details else None
+    if not named:
+        return
+    resets = re.findall(r"(\w+)=([01])", named.group(1))
+    if not resets:
+        return
+    job = (folder / "job.yaml").read_text()
+    values = ", ".join(f"{name}: {value}" for name, value in resets)
+    job = job.replace("hints:", f"reset: {{{values}}}\nreset_cycles: 1\nhints:", 1)
+    job = job.replace("report_json: report.json", "report_json: report_reset.json")
+    job = job.replace("log_file: eqcheck.log", "log_file: eqcheck_reset.log")
+    (folder / "job_reset.yaml").write_text(job)
+
+
 def proved_text(report):
     counted = report.get("counted", {})
     stores = counted.get("stores", ["?", "?"])
@@ -275,6 +316,7 @@ def verdict(arguments):
         return file.read_text().split() if file.exists() else []
 
     notes = [f"{name} held at 0" for name in words("held.txt")]
+    notes += [f"{name} left out" for name in words("dropped.txt")]
     notes += [f"{name} built in" for name in words("built_in.txt")]
     note = f" ({'; '.join(notes)})" if notes else ""
     label = f"{arguments.name:<16s} {arguments.top:<18s}"
@@ -304,6 +346,19 @@ def verdict(arguments):
         return (f"{label} {column(race_code)} under race: hold "
                 f"{undecided_text(race_code, race_report, folder / 'eqcheck_race.log')}; "
                 f"without it not equal at {plain}{note}")
+    if code == 2:
+        reset_code = read_code(folder, "eqcheck_reset")
+        reset_report = read_report(folder, "report_reset.json")
+        if reset_code == 0 and reset_report.get("verdict") == "EQUIVALENT":
+            return (f"{label} proved          after reset, {proved_text(reset_report)}; "
+                    f"from power-up {undecided_text(code, report, folder / 'eqcheck.log')}{note}")
+        if reset_code == 1:
+            return (f"{label} not equal       first difference after reset: {difference_text(reset_report)}; "
+                    f"from power-up {undecided_text(code, report, folder / 'eqcheck.log')}{note}")
+        if reset_code is not None:
+            return (f"{label} {column(reset_code)} after reset "
+                    f"{undecided_text(reset_code, reset_report, folder / 'eqcheck_reset.log')}; "
+                    f"from power-up {undecided_text(code, report, folder / 'eqcheck.log')}{note}")
     return f"{label} {column(code)} {undecided_text(code, report, folder / 'eqcheck.log')}{note}"
 
 
@@ -354,6 +409,9 @@ def main():
     command = commands.add_parser("race")
     command.add_argument("folder")
 
+    command = commands.add_parser("after-reset")
+    command.add_argument("folder")
+
     command = commands.add_parser("verdict")
     command.add_argument("folder")
     command.add_argument("--name", required=True)
@@ -363,7 +421,8 @@ def main():
     if arguments.command == "verdict":
         print(verdict(arguments))
     else:
-        {"changes": changes, "boxes": boxes, "prepare": prepare, "tie": tie, "race": race}[arguments.command](arguments)
+        {"changes": changes, "boxes": boxes, "prepare": prepare, "tie": tie, "race": race,
+         "after-reset": after_reset}[arguments.command](arguments)
 
 
 if __name__ == "__main__":
