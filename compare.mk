@@ -1,33 +1,75 @@
 # ==============================================================================
 # compare.mk
-# Releases 1.2 and 2.0 compared side by side
+# Releases compared side by side with their predecessors
 # ==============================================================================
 
 COMPARE             ?= build/compare
+COMPARE_RELEASE     ?= 2.0
 COMPARE_SEED        ?= 6
 COMPARE_CLOCKS      ?= 300000
 COMPARE_LONG_SEEDS  ?= 101-116
 COMPARE_LONG_CLOCKS ?= 1000000
 COMPARE_JOBS        ?= 4
-COMPARE_FAULT_PATCH := tests/faults/compare_stream1_late.patch
 COMPARE_V2_FILES    := $(wildcard rtl/v2/*.sv)
 COMPARE_SOURCES      = $(COMPARE)/sources.f
 
-.PHONY: compare compare-long compare-fault
+.PHONY: compare compare-long compare-fault compare-2.1 compare-2.1-long compare-2.1-fault
+
+# ------------------------------------------------------------------------------
+# Release pairs
+# ------------------------------------------------------------------------------
+
+# COMPARE_RELEASE names the candidate, and its predecessor is the reference.
+# READY lists what must be built before each side's RTL can be read. Of the
+# fault patches the first that applies to the candidate's RTL is taken, since
+# release 2.1's chip registers may or may not stand behind a gate.
+ifeq ($(COMPARE_RELEASE),2.0)
+COMPARE_REFERENCE        := 1.2
+COMPARE_REFERENCE_RTL    := $(COMPARE)/eco-1.2/rtl
+COMPARE_REFERENCE_DESIGN := eco/design_1.2.json
+COMPARE_REFERENCE_READY  := $(COMPARE)/release-1.2.stamp
+COMPARE_CANDIDATE_RTL    := rtl/v2
+COMPARE_CANDIDATE_DESIGN := designs/ceq_v2.json
+COMPARE_CANDIDATE_READY  := $(COMPARE_V2_FILES)
+COMPARE_FAULT_PATCHES    := tests/faults/compare_stream1_late.patch
+else ifeq ($(COMPARE_RELEASE),2.1)
+COMPARE_REFERENCE        := 2.0
+COMPARE_REFERENCE_RTL    := rtl/v2
+COMPARE_REFERENCE_DESIGN := designs/ceq_v2.json
+COMPARE_REFERENCE_READY  := $(COMPARE_V2_FILES)
+COMPARE_CANDIDATE_RTL    := $(V21_BUILD)/rtl
+COMPARE_CANDIDATE_DESIGN := designs/ceq_v21.json
+COMPARE_CANDIDATE_READY  := $(V21_BUILD)/rtl/patched
+COMPARE_FAULT_PATCHES    := tests/faults/compare_stream1_late.patch
+else
+$(error compare.mk: no comparison for release $(COMPARE_RELEASE), only 2.0 and 2.1)
+endif
+
+COMPARE_RENAME := --reference $(COMPARE_REFERENCE_RTL) --reference-design $(COMPARE_REFERENCE_DESIGN) \
+  --reference-release $(COMPARE_REFERENCE) --candidate-design $(COMPARE_CANDIDATE_DESIGN) \
+  --candidate-release $(COMPARE_RELEASE)
+
+# Release 2.1 against release 2.0 runs the same targets in its own folder,
+# with its own copy of the patched RTL
+COMPARE_2_1 := COMPARE=build/compare-2.1 COMPARE_RELEASE=2.1 V21_BUILD=build/compare-2.1
+
+compare-2.1 compare-2.1-long compare-2.1-fault:
+	$(MAKE) --no-print-directory $(COMPARE_2_1) $(subst -2.1,,$@)
 
 # ------------------------------------------------------------------------------
 # Sources
 # ------------------------------------------------------------------------------
 
-# Release 1.2's patched RTL is made by its own rule, in this folder. Its
-# modules and packages are then renamed, since both tops are named ceq.
+# Release 1.2's patched RTL is made by its own rule, in this folder. The
+# reference's modules and packages are then renamed, since both tops are
+# named ceq.
 $(COMPARE)/release-1.2.stamp: $(RTL_FILES) $(ECO_PATCH) $(ECO_1_2_PATCH) tb/ceq_tb.sv $(wildcard model/*.py)
 	$(MAKE) --no-print-directory eco-rtl-1.2 ECO_1_2=$(COMPARE)/eco-1.2
 	touch $@
 
-$(COMPARE)/sources.f: $(COMPARE)/release-1.2.stamp $(COMPARE_V2_FILES) tests/compare/rename.py \
-                      designs/ceq_v2.json eco/design_1.2.json
-	python3 tests/compare/rename.py --reference $(COMPARE)/eco-1.2/rtl --out $(COMPARE)
+$(COMPARE)/sources.f: $(COMPARE_REFERENCE_READY) $(COMPARE_CANDIDATE_READY) tests/compare/rename.py \
+                      $(COMPARE_REFERENCE_DESIGN) $(COMPARE_CANDIDATE_DESIGN)
+	python3 tests/compare/rename.py $(COMPARE_RENAME) --candidate $(COMPARE_CANDIDATE_RTL) --out $(COMPARE)
 
 # ------------------------------------------------------------------------------
 # Runs
@@ -46,15 +88,19 @@ compare-long: $(COMPARE)/sources.f
 	  --seeds $(COMPARE_LONG_SEEDS) --clocks $(COMPARE_LONG_CLOCKS) --profile mixed --jobs $(COMPARE_JOBS) \
 	  --log $(COMPARE)/long.log
 
-# The deliberate bug loads stream 1's output registers of release 2.0 a clock
-# late. The target passes only if the comparison stops on stream 1.
+# The deliberate bug loads stream 1's output registers of the candidate a
+# clock late. The target passes only if the comparison stops on stream 1.
 compare-fault: COMPARE_SOURCES = $(COMPARE)/fault/sources.f
-compare-fault: $(COMPARE)/release-1.2.stamp $(COMPARE_FAULT_PATCH)
+compare-fault: $(COMPARE_REFERENCE_READY) $(COMPARE_CANDIDATE_READY) $(COMPARE_FAULT_PATCHES)
 	rm -rf $(COMPARE)/fault
 	mkdir -p $(COMPARE)/fault/rtl/v2
-	cp $(COMPARE_V2_FILES) $(COMPARE)/fault/rtl/v2/
-	patch -p1 -d $(COMPARE)/fault --no-backup-if-mismatch < $(COMPARE_FAULT_PATCH)
-	python3 tests/compare/rename.py --reference $(COMPARE)/eco-1.2/rtl --candidate $(COMPARE)/fault/rtl/v2 \
-	  --out $(COMPARE)/fault
+	cp $(COMPARE_CANDIDATE_RTL)/*.sv $(COMPARE)/fault/rtl/v2/
+	for patch in $(COMPARE_FAULT_PATCHES) none; do \
+	  test $$patch != none || { echo "compare-fault: no fault patch applies to release $(COMPARE_RELEASE)"; exit 1; }; \
+	  if patch -p1 -d $(COMPARE)/fault --dry-run --silent < $$patch > /dev/null 2>&1; then \
+	    patch -p1 -d $(COMPARE)/fault --no-backup-if-mismatch < $$patch; echo "compare-fault: $$patch applied"; break; \
+	  fi; \
+	done
+	python3 tests/compare/rename.py $(COMPARE_RENAME) --candidate $(COMPARE)/fault/rtl/v2 --out $(COMPARE)/fault
 	python3 tests/compare/run.py --simulator "$(COMPARE_SIMULATOR)" --build $(COMPARE)/fault/runs \
 	  --seeds 1 --clocks 60000 --profile workload --expect-fail chp_s1_i,chp_s1_q --log $(COMPARE)/fault.log

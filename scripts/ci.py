@@ -38,6 +38,13 @@ STEPS = [
     ("flow_v2", "make v2-ci-flow"),
     ("placement_v2", "make v2-place"),
     ("early_v2", "make v2-early"),
+    ("function_v21", "make v21-rtl && signoff run signoff/ceq_v21.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function-v21"),
+    ("status_v21", "make test-status-v21"),
+    ("compare_2.1", "make compare-2.1"),
+    ("compare_fault_2.1", "make compare-2.1-fault"),
+    ("flow_v21", "make v21-ci-flow"),
+    ("placement_v21", "make v21-place"),
+    ("early_v21", "make v21-early"),
 ]
 
 VERDICTS_PASSED = ("SIGNOFF PASS", "SIGNOFF PARTIAL", "SIGNOFF OPEN")

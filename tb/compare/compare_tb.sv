@@ -1,6 +1,6 @@
 // =============================================================================
 // compare_tb.sv
-// Releases 1.2 and 2.0 side by side, clock by clock
+// Two releases side by side, clock by clock
 // =============================================================================
 
 `timescale 1ns / 1ps
@@ -57,7 +57,7 @@ module compare_tb;
   logic [7:0]  scan_in;
 
   // ===========================================================================
-  // Release 1.2 and release 2.0
+  // Reference and candidate releases
   // ===========================================================================
 
   logic        old_pe_ready;
@@ -82,7 +82,7 @@ module compare_tb;
   logic        new_apb_pslverr;
   logic [7:0]  new_scan_out;
 
-  release12_ceq release12 (
+  reference_ceq reference (
     .clk         (clk),
     .rst_n       (rst_n),
     .pclk        (pclk),
@@ -117,7 +117,7 @@ module compare_tb;
     .scan_out    (old_scan_out)
   );
 
-  ceq release20 (
+  ceq candidate (
     .clk         (clk),
     .rst_n       (rst_n),
     .pclk        (pclk),
@@ -157,6 +157,8 @@ module compare_tb;
   // ===========================================================================
 
   string  folder;
+  string  reference_release;
+  string  candidate_release;
   int     seed;
   longint clocks;
   longint pclk_phase_ps;
@@ -313,8 +315,8 @@ module compare_tb;
   `define COMPARE_FILL(PATH, WORDS) \
     for (int address = 0; address < WORDS; address++) begin \
       value = next_fill(); \
-      release12.PATH.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[address] = value; \
-      release20.PATH.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[address] = value; \
+      reference.PATH.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[address] = value; \
+      candidate.PATH.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[address] = value; \
     end
 
   task automatic fill_memories();
@@ -367,6 +369,11 @@ module compare_tb;
     if (!$value$plusargs("stimulus=%s", folder)) begin
       $fatal(1, "no +stimulus folder given");
     end
+    if (!$value$plusargs("reference_release=%s", reference_release)
+        || !$value$plusargs("candidate_release=%s", candidate_release)) begin
+      $fatal(1, "no +reference_release or +candidate_release given");
+    end
+    $display("COMPARE release %s against release %s", candidate_release, reference_release);
     load_stimulus();
     if (fill_random != 0) begin
       fill_memories();
@@ -437,26 +444,26 @@ module compare_tb;
     if (domain != DOMAIN_CORE) presetn = 1'b1;
   endtask
 
-  // Triggers are taken from release 1.2's nets, and both releases get the reset
+  // Triggers are taken from the reference's nets, and both releases get the reset
   task automatic wait_trigger(input int trigger, output int seen);
     longint limit;
     limit = cycle + TRIGGER_TIMEOUT;
     seen = 1;
     case (trigger)
       TRIGGER_UPDATE:   begin
-        while (release12.update_busy !== 1'b0 && cycle < limit) @(posedge clk);
-        while (release12.update_busy !== 1'b1 && cycle < limit) @(posedge clk);
-        seen = release12.update_busy === 1'b1;
+        while (reference.update_busy !== 1'b0 && cycle < limit) @(posedge clk);
+        while (reference.update_busy !== 1'b1 && cycle < limit) @(posedge clk);
+        seen = reference.update_busy === 1'b1;
       end
       TRIGGER_STATUS:   begin
-        while (release12.status_request !== 1'b0 && cycle < limit) @(posedge pclk);
-        while (release12.status_request !== 1'b1 && cycle < limit) @(posedge pclk);
-        seen = release12.status_request === 1'b1;
+        while (reference.status_request !== 1'b0 && cycle < limit) @(posedge pclk);
+        while (reference.status_request !== 1'b1 && cycle < limit) @(posedge pclk);
+        seen = reference.status_request === 1'b1;
       end
       TRIGGER_TRANSFER: begin
-        while (release12.cfg_request !== 1'b0 && cycle < limit) @(posedge clk);
-        while (release12.cfg_request !== 1'b1 && cycle < limit) @(posedge clk);
-        seen = release12.cfg_request === 1'b1;
+        while (reference.cfg_request !== 1'b0 && cycle < limit) @(posedge clk);
+        while (reference.cfg_request !== 1'b1 && cycle < limit) @(posedge clk);
+        seen = reference.cfg_request === 1'b1;
       end
       default: ;
     endcase
@@ -538,7 +545,7 @@ module compare_tb;
   // North port
   // ===========================================================================
 
-  // The valid word is held until release 1.2 takes it, and release 2.0's
+  // The valid word is held until the reference takes it, and the candidate's
   // pe_ready is compared with it in every cycle.
   longint north_words;
 
@@ -557,7 +564,7 @@ module compare_tb;
       pe_data  = word_data[i];
       pe_last  = word_last[i];
       @(posedge clk);
-      while (release12.pe_ready !== 1'b1) @(posedge clk);
+      while (reference.pe_ready !== 1'b1) @(posedge clk);
       north_words++;
       #(DRIVE_NS);
     end
@@ -599,7 +606,7 @@ module compare_tb;
       // Access phase
       apb_penable = 1'b1;
       @(posedge pclk);
-      while (release12.apb_pready !== 1'b1) @(posedge pclk);
+      while (reference.apb_pready !== 1'b1) @(posedge pclk);
       if (access_write[i]) apb_writes++;
       else apb_reads++;
       #(DRIVE_NS);
@@ -623,12 +630,12 @@ module compare_tb;
   end
 
   always @(posedge clk) begin
-    if (release12.u_solver.update_done === 1'b1) tap_updates++;
-    if (release12.chp_valid === 1'b1) valid_chips++;
+    if (reference.u_solver.update_done === 1'b1) tap_updates++;
+    if (reference.chp_valid === 1'b1) valid_chips++;
   end
 
   always @(posedge pclk) begin
-    if (apb_psel && apb_penable && release12.apb_pready === 1'b1 && release12.apb_pslverr === 1'b1) apb_errors++;
+    if (apb_psel && apb_penable && reference.apb_pready === 1'b1 && reference.apb_pslverr === 1'b1) apb_errors++;
   end
 
   // ===========================================================================
@@ -639,21 +646,22 @@ module compare_tb;
                         input string old_value, input string new_value);
     if (finished != 0) return;
     finished = 1;
-    $display("COMPARE FAIL seed %0d: %s at %0.3f ns, %s cycle %0d: compare_tb.release12.%s = %s, compare_tb.release20.%s = %s",
-             seed, name, $realtime, clock_name, clock_cycle, name, old_value, name, new_value);
-    $error("releases 1.2 and 2.0 differ on %s", name);
+    $display("COMPARE FAIL seed %0d: %s at %0.3f ns, %s cycle %0d: compare_tb.reference.%s = %s (release %s), compare_tb.candidate.%s = %s (release %s)",
+             seed, name, $realtime, clock_name, clock_cycle, name, old_value, reference_release, name, new_value,
+             candidate_release);
+    $error("releases %s and %s differ on %s", reference_release, candidate_release, name);
     $finish;
   endtask
 
   `define COMPARE_SIGNAL(SIGNAL) \
-    if (release12.SIGNAL !== release20.SIGNAL) \
-      differ(clock_name, clock_cycle, `"SIGNAL`", $sformatf("'h%h", release12.SIGNAL), \
-             $sformatf("'h%h", release20.SIGNAL));
+    if (reference.SIGNAL !== candidate.SIGNAL) \
+      differ(clock_name, clock_cycle, `"SIGNAL`", $sformatf("'h%h", reference.SIGNAL), \
+             $sformatf("'h%h", candidate.SIGNAL));
 
   // Pins of a macro, with its address and data compared while it is enabled
   `define COMPARE_MACRO(INDEX, PATH) \
     `COMPARE_SIGNAL(PATH.u_macro.A_MEN) \
-    macro_enabled[INDEX] = release12.PATH.u_macro.A_MEN !== 1'b0; \
+    macro_enabled[INDEX] = reference.PATH.u_macro.A_MEN !== 1'b0; \
     if (macro_enabled[INDEX]) begin \
       `COMPARE_SIGNAL(PATH.u_macro.A_WEN) \
       `COMPARE_SIGNAL(PATH.u_macro.A_ADDR) \

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 # =============================================================================
 # rename.py
-# Renamed release 1.2 copy and the comparison's sources
+# Renamed reference release and the comparison's sources
 # =============================================================================
 
 import argparse
@@ -57,11 +57,13 @@ def rename(files, prefix, out):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--reference", required=True, help="folder of release 1.2's patched RTL")
+    parser.add_argument("--reference", required=True, help="RTL folder of the older release")
     parser.add_argument("--reference-design", default="eco/design_1.2.json")
-    parser.add_argument("--candidate", default="rtl/v2", help="folder of release 2.0's RTL")
+    parser.add_argument("--reference-release", default="1.2")
+    parser.add_argument("--candidate", default="rtl/v2", help="RTL folder of the newer release")
     parser.add_argument("--candidate-design", default="designs/ceq_v2.json")
-    parser.add_argument("--prefix", default="release12_")
+    parser.add_argument("--candidate-release", default="2.0")
+    parser.add_argument("--prefix", default="reference_")
     parser.add_argument("--bench", default="tb/compare/compare_tb.sv")
     parser.add_argument("--out", required=True, help="build folder of the comparison")
     arguments = parser.parse_args()
@@ -73,8 +75,10 @@ def main():
     if reference_description["macros"] != candidate_description["macros"]:
         raise SystemExit("rename: the releases name different macros")
 
-    names, renamed = rename(reference, arguments.prefix, os.path.join(arguments.out, "release-1.2"))
-    print("rename: %d modules and packages of release 1.2 prefixed %s" % (len(names), arguments.prefix))
+    names, renamed = rename(reference, arguments.prefix,
+                            os.path.join(arguments.out, "release-" + arguments.reference_release))
+    print("rename: %d modules and packages of release %s prefixed %s"
+          % (len(names), arguments.reference_release, arguments.prefix))
 
     # Both releases wrap the same kit macros, whose behavioural models are
     # then loaded once. The wrappers are renamed like every other module, and
@@ -97,6 +101,8 @@ def main():
     sources = os.path.join(arguments.out, "sources.f")
     with open(sources, "w") as handle:
         handle.write("+define+FUNCTIONAL\n")
+        handle.write("+reference_release=%s\n" % arguments.reference_release)
+        handle.write("+candidate_release=%s\n" % arguments.candidate_release)
         for path in models + renamed + [os.path.join(ROOT, path) for path in candidate]:
             handle.write(os.path.abspath(path) + "\n")
         handle.write(os.path.join(ROOT, arguments.bench) + "\n")
