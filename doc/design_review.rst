@@ -232,6 +232,35 @@ D7     A new outline and new pin positions differ     minor     Release 2.0 is h
                                                                                                                 the pin table (run r21)
 =====  =============================================  ========  ==============================================  =====================================
 
+The plan of release 2.1, the power-recovered drop-in for release 2.0, was
+read against the requirements, release 2.0's specification, RTL, integration
+notes, abstract and sign-off records, and the kit's timing and power models,
+before any of its RTL was written. Its findings are listed below.
+
+=====  =============================================  ========  ==============================================  =====================================
+Id     Failing case                                   Severity  Fix                                             Covered by
+=====  =============================================  ========  ==============================================  =====================================
+L1     A tree rebuilt for power moves the mean        serious   The mean register arrival of each clock at the  ``check-arrivals`` in release 2.1's
+       register arrival that the top balanced                   slow and fast corners stays within 50 ps of     release checks: all four within 50 ps
+       against (3.041 ns slow, 1.264 ns fast on                 release 2.0's, with a delay at each tree's      (run r26); ``check-abstract``
+       ``clk``), so the top's boundary paths lose               root. Port buffers and clock roots are left     passes; ``check-models`` fails,
+       setup or hold, and the abstract check and                out of sizing. Each port's arcs and pin         3,947 arcs and capacitances outside
+       the block's own timing would not see it                  capacitance in the new models stay within 50    the limits, listed on the pending
+                                                                ps and 10% of ``views/2.0``.                    list (run r26); each check was seen
+                                                                                                                to fail on release 1.2's bundle and
+                                                                                                                on edited copies
+L2     The first power aim (31.9 mW) did not follow   moderate  The split was measured first, the tree rebuilt  the power split before and after each
+       from the plan: 7.1 mW of macro power is                  first, and the aim is 33.0 mW.                  step (runs r24 and r25), and the
+       fixed, dropped reads save 0.03 mW, and the                                                               sign-off's power check (31.45 mW,
+       engine's pipelines stop only in an update's                                                              run r26)
+       bubbles
+L3     "Buffers that no limit needs" included the     minor     Spare cells, port buffers, the gates beside     ``flow/v21/sizing.tcl`` holds them by
+       spare buffers, the port buffers and the                  the edge diodes, clock roots and clock gates    name (run r25, step 5); downsizing
+       cells beside the edge diodes                             are left out of sizing by name.                 was then not taken, and the release's
+                                                                                                                edge-diode and views checks pass
+                                                                                                                (run r26)
+=====  =============================================  ========  ==============================================  =====================================
+
 3 Weaknesses of the checks
 ==========================
 
@@ -341,5 +370,10 @@ W16    The reset term of the engine's mantissa clock  weakness  None. The term s
        ``mantissa_p`` and ``exponent_p`` (40                    term keeps a random value.
        flip-flops), since every pivot loads them
        before its scaling reads them.
+W17    The step terms of the sequencer slot's clock   weakness  None. In idle, drain and shadow-wait clocks     no check at the ports; the stage
+       gate's enable stuck at 1 (release 2.1), so               the sequencer issues an empty slot, which the   activity run (``make stage-activity
+       the slot is also clocked in the idle, drain              slot already holds one clock after its last     ACTIVITY_RELEASE=2.1``) shows the
+       and shadow-wait clocks                                   issue. The mutant clocks it there as release    clocks that the gate saves
+                                                                2.0 does, which only costs power.
 =====  =============================================  ========  ==============================================  =====================================
 

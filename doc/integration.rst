@@ -833,3 +833,131 @@ The abstract and the three timing models of release 2.0 are kept under
 of section 10.1, and ``make handoff-1.2`` writes release 1.2's. What section
 13 leaves unchecked at the block level is left to the top in release 2.0 as
 well.
+
+15 Release 2.1
+==============
+
+15.1 Change
+-----------
+
+Release 2.1 is release 2.0 with less power ("kiruna-ceq equalizer: design
+specification", section 10). It is handed to the top as a drop-in for release
+2.0: the outline, every signal pin's name, direction, layer, shape and
+position, the supply pins and straps, and the obstructions are those of
+release 2.0's abstract, and the function is that of release 2.0 cycle for
+cycle at every port. The top replaces the netlist, the timing models, the
+parasitics and the abstract, whose antenna figures differ, and keeps its
+floorplan, power grid connection, routing to the block and clock balance.
+
+The figures of this section are read from the routed design of sign-off run
+r26 and its bundle, and release 2.0's from ``views/2.0`` and run r23.
+
+15.2 What changes for the top
+-----------------------------
+
+The views to replace and the work that each asks are listed below.
+
+=======================  ===================================================================
+View                     Work at the top
+=======================  ===================================================================
+Abstract                 none but the antenna check of the routes into the block, with the
+                         new antenna figures (section 15.3)
+Timing models            time the top with release 2.1's Liberty at each corner; the arcs
+                         of the ports differ (section 15.5)
+Netlist, SPEF            flat timing and mode ``shift``, as for release 2.0
+GDS                      DRC and LVS merge
+Equivalence              netlist against release 2.1's RTL, release 2.0's with the patches
+                         of ``rtl/v21``
+=======================  ===================================================================
+
+Release 2.1's own checks compare its bundle with ``views/2.0`` (``make
+v21-dropin-checks``): ``check-abstract`` found the outline, the 210 signal
+pins, the 2 supply pins with their 51 straps and the 5 obstructions equal.
+
+15.3 Antenna figures
+--------------------
+
+The pins are routed anew inside the block, so the antenna figures that the
+abstract gives for the block's side of each pin change. Of the 2,151 figures
+of release 2.1's abstract, 2,024 on 206 pins differ from release 2.0's 1,982,
+and ``build/checks-v21/dropin/antenna.tsv`` lists each of them with both
+values. The top runs its antenna check again with the new abstract. The
+figures are the block's wires and the gate area behind each pin, and every
+input keeps its antenna diodes beside the gates that its port net reaches.
+
+15.4 Clock arrivals
+-------------------
+
+The clock tree is built again for power, 17 levels deep instead of 34, and a
+delay at the root of each tree restores release 2.0's mean register arrival,
+so the top's clock balance of section 14.6 stands. The arrivals below were
+measured on the routed database of run r26 with the bundle's SPEF of each
+corner by the project's clock report (``check-clocks``).
+
+=======  =====  ===========  =====  =====  =====  =====  =====
+Corner   Clock  Sinks        Count  Min    Mean   Max    Skew
+=======  =====  ===========  =====  =====  =====  =====  =====
+slow     clk    registers    7,244  2.895  3.031  3.143  0.247
+slow     clk    SRAMs        8      2.625  2.753  2.972  0.347
+slow     pclk   registers    133    0.756  1.178  1.272  0.516
+fast     clk    registers    7,244  1.142  1.226  1.269  0.128
+fast     clk    SRAMs        8      1.027  1.114  1.204  0.177
+fast     pclk   registers    133    0.323  0.505  0.549  0.226
+=======  =====  ===========  =====  =====  =====  =====  =====
+
+The mean register arrivals lie within 50 ps of release 2.0's, as
+``check-arrivals`` holds: ``clk`` 10 ps and 38 ps earlier at the slow and fast
+corners, ``pclk`` 21 ps later and 3 ps earlier. The ``pclk`` registers spread
+further than in release 2.0 (0.52 ns at the slow corner, against 0.07 ns),
+since single buffers of its tree were taken out. The individual registers'
+arrivals move against release 2.0's by -372 ps to +141 ps at the slow corner,
+72% of them by at most 50 ps.
+
+15.5 Port timing models
+-----------------------
+
+Each port's arcs in release 2.1's timing models should lie within 50 ps, and
+its pin capacitance within 10%, of release 2.0's. They do not. The layout is
+placed and routed anew, so the input and output buffers, the wires to the
+port registers and those registers' own clock arrivals all differ, and
+``check-models`` reports 3,947 arcs and capacitances outside the limits at the
+three corners. The largest differences by interface are listed below.
+
+=================================  ===============  ===============  =================
+Ports                              Arc, slow (ps)   Arc, fast (ps)   Pin capacitance
+=================================  ===============  ===============  =================
+``smp_*``                          1,010            516              up to 242%
+``pe_*``                           881              370              up to 1,721%
+``chp_*``                          729              302              up to 2,586%
+``apb_*``                          690              288              up to 1,131%
+``clk``, ``pclk``, resets          919              291              up to 48%
+``scan_*``                         1,943            733              up to 6,916%
+=================================  ===============  ===============  =================
+
+The port budgets of section 5 are met by release 2.1's own sign-off, as by
+release 2.0's, so the block's side of every port path keeps its budget. What
+changes is the model that the top times its own side with, so the top times
+its boundary paths again with release 2.1's models at every corner. This is
+a known limitation of release 2.1, listed on the pending list and in the
+release notes.
+
+15.6 Power
+----------
+
+The power check of the sign-off gives the groups below on the locked
+workload at the typical corner.
+
+=============  =================  =================
+Group          Release 2.0 (mW)   Release 2.1 (mW)
+=============  =================  =================
+Clock network  7.57               5.29
+Sequential     15.50              12.13
+Combinational  5.77               5.30
+Macros         8.73               8.73
+Total          37.57              31.45
+=============  =================  =================
+
+The workload sends four sets a thousand chips apart, so the tap-update engine
+runs for 54% of its clocks. In a slot of 2,560 chips, one update of about
+17,060 clocks in 76,800 runs the engine for about 22% of them, and the
+engine's share of the power falls with it in both releases.

@@ -525,3 +525,66 @@ The channel between the two predictors gets a soft blockage over its north
 mouth, 40 um high, where its traffic enters the solver band. Placement aims
 at a density of 50% with timing-driven weights, and holds the scan enable's
 buffer tree through it.
+
+10 Release 2.1
+==============
+
+Release 2.1 is release 2.0 with less power, and a drop-in for it at the modem
+top. It keeps release 2.0's outline, pins, supply straps, obstructions,
+floorplan, macros and power grid, and its function cycle for cycle at every
+port and macro pin, so that of release 1.2 too. Its RTL is release 2.0's with
+the patches of ``rtl/v21`` applied, and its locked testbench is release
+2.0's. The power figures below are the sign-off's power check on the locked
+workload at the typical corner (runs r24 to r26 of the runs table).
+
+10.1 Pipeline stage gates
+-------------------------
+
+Each data stage of a MAC unit (operand, product, term, accumulate, round and
+result) is clocked only in the clocks that load a one into its valid flag, so
+an update's bubbles (reciprocals, pipeline drains, the quantize step) stop
+it. Nothing reads a stage while its valid flag is low, and the valid flags,
+which have an asynchronous reset, stay on the engine's clock. The sequencer's
+slot and the solver's two slot halves are clocked while issues can arrive
+and one clock after, which clears them, so they hold zero whenever their
+clock stops and equal release 2.0's in every cycle. Their gates also open
+while the core is in reset. The solver's read registers are clocked in the
+clock after a read of their macro, and the held-write registers of the
+solver and both work arrays when a write is held. The patch adds 23 gates and
+8 flip-flops, every gate's scan enable is ``scan_en``, and the engine's
+pipeline flip-flops are clocked without a load in 5.1% of the workload's
+engine cycles instead of 39.9%.
+
+10.2 Clock tree
+---------------
+
+The tree's leaves aim at a slew of 130 ps at the slow corner, and its
+repeaters stand up to 400 um apart, so the tree is 17 levels deep instead of
+34, with 1,659 buffers, inverters and delay cells instead of 2,766. The
+fan-out limit of 8 and the skew bound of 0.40 ns are release 2.0's. A delay
+chain at the root of ``clk`` (a dlygate4sd2, a dlygate4sd1 and a buf_1) and,
+on ``pclk``, cells two sizes larger with its single buffers that only delay a
+branch taken out, keep each clock's mean register arrival within 50 ps of
+release 2.0's at the slow and fast corners, which the top has balanced
+against. The spare flip-flops' clock pins are tied low, each by a tie cell of
+its own, and an ECO that uses one connects it to the nearest leaf net of its
+clock.
+
+10.3 Power
+----------
+
+The power by group is listed below against release 2.0's.
+
+=============  ===========  ===========
+Group          Release 2.0  Release 2.1
+=============  ===========  ===========
+Clock network  7.57 mW      5.29 mW
+Sequential     15.50 mW     12.13 mW
+Combinational  5.77 mW      5.30 mW
+Macros         8.73 mW      8.73 mW
+Total          37.57 mW     31.45 mW
+=============  ===========  ===========
+
+The macros' accesses are fixed by the schedule and stay as they are. Gates on
+the datapath banks and downsizing off the critical paths were tried and not
+taken (run r25).
