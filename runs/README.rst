@@ -39,6 +39,10 @@ r19   f0b9527  RTL (j)    35,633  n/a     n/a        n/a       n/a            n/
 r20   f0b9527  gates (k)  35,661  n/a     n/a        n/a       n/a            n/a        n/a      n/a         r20
 r21   376294d  sign-off   35,633  484     +1.196     0         +0.051         0          0 (m)    855,646     r21
 r23   3a51fe6  release    35,633  484     +1.196     0         +0.051         0          0 (e)    855,646     r23 (n)
+r24   fadec52  power (o)  35,633  484     +1.196     0         +0.051         0          0 (e)    855,646     r24
+r25   565f0db  layout     35,826  484     +1.465     0         +0.060         0          n/a      843,473     r25 (p)
+r26   276430b  sign-off   35,818  484     +1.417     0         +0.076         0          0        843,473     r26
+r27   f56bac0  RTL (q)    35,818  n/a     n/a        n/a       n/a            n/a        n/a      n/a         r27
 ====  =======  =========  ======  ======  =========  ========  =============  =========  =======  ==========  ======
 
 Commit is that of the project tree, and the RTL of r02b to r04 is that of
@@ -120,13 +124,30 @@ runs r12 and r17. Run r22, the same release run from commit 3b1eaa7 in the
 earlier order, signed off release 1.0 and was lost with its machine in
 release 1.1's sign-off, so it has no row.
 
+Runs r24 to r27 belong to release 2.1, the power-recovered drop-in for
+release 2.0.
+
+(o) The power split of release 2.0's layout as run r23 rebuilt it, from that
+run's power check; no layout was made, and the figures are r23's.
+
+(p) The final layout of release 2.1's recovery steps, with the flow's own
+figures: cells by the flow's synthesis count, slack and hold from its final
+report with extracted parasitics. Each step's own layout and figures are in
+the r25 record.
+
+(q) The block comparison of releases 2.0 and 2.1 in simulation, and the unit
+proofs against release 2.0, on the RTL of both releases. No layout was made.
+
 Release 1.0's RTL is frozen at commit 2506cee. The rtl folder has not
 changed since, and every later RTL change names its reason (a report, a
 review finding or a failing test). Release 2.0's RTL is frozen with the
 rtl/v2 folder of commit 7b59a14, the RTL of runs r14 to r16, and its outline
 is fixed from that netlist: a die of 3,770 sites by 383 rows, 1,809.60 x
 1,447.74 um (2,619,830 um2), around a core of 3,652 sites by 371 rows. Later
-changes to rtl/v2 likewise name their reason.
+changes to rtl/v2 likewise name their reason. Release 2.1's RTL is release
+2.0's with the patch rtl/v21/10_stage_gates.patch, frozen with the rtl/v21
+folder of commit d6d8e6f, the RTL of runs r25 to r27. Its outline is release
+2.0's.
 
 2 Records
 =========
@@ -174,3 +195,12 @@ changes to rtl/v2 likewise name their reason.
   worst paths and the extra DRC rules (r21_release_2.0.rst)
 * r23: the release run of all four releases, release 2.0 first, with every
   sign-off, own check and bundle comparison passed (r23_release_run.rst)
+* r24: release 2.0's power by group, flip-flops by unit, clock tree by level
+  and purpose, and the engine's stage activity (r24_power_baseline.rst)
+* r25: release 2.1's power recovery step by step, with the steps not taken
+  and the root delays (r25_power_recovery.rst)
+* r26: release 2.1's sign-off with its figures recorded, its own and drop-in
+  checks, hold margins, worst paths and the extra DRC rules
+  (r26_signoff_2.1.rst)
+* r27: releases 2.0 and 2.1 compared side by side, and the unit proofs
+  (r27_block_comparison_2.1.rst)

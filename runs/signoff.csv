@@ -67,3 +67,20 @@ ceq_v2,setup_slack_ns,1.19599
 ceq_v2,synth_cells,35633
 ceq_v2,timed_endpoints,32870
 ceq_v2,wire_length_um,3.19439e+06
+ceq_v21,bench_chip_interval_clocks,30
+ceq_v21,bench_chip_latency_clocks,1970
+ceq_v21,bench_tap_update_clocks,17062
+ceq_v21,cell_area_um2,843473
+ceq_v21,chip_latency_clocks,1970
+ceq_v21,core_area_um2,2.45832e+06
+ceq_v21,die_area_um2,2.61983e+06
+ceq_v21,excepted_endpoints,2474
+ceq_v21,exceptions,16
+ceq_v21,hold_slack_ns,0.075878
+ceq_v21,max_delays_ns,8.68
+ceq_v21,period_ns,8.68
+ceq_v21,power_mw,31.4468
+ceq_v21,setup_slack_ns,1.41721
+ceq_v21,synth_cells,35818
+ceq_v21,timed_endpoints,32954
+ceq_v21,wire_length_um,3.19851e+06
