@@ -937,9 +937,11 @@ Ports                              Arc, slow (ps)   Arc, fast (ps)   Pin capacit
 The port budgets of section 5 are met by release 2.1's own sign-off, as by
 release 2.0's, so the block's side of every port path keeps its budget. What
 changes is the model that the top times its own side with, so the top times
-its boundary paths again with release 2.1's models at every corner. This is
-a known limitation of release 2.1, listed on the pending list and in the
-release notes.
+its boundary paths again with release 2.1's models at every corner. Timed
+against the block's own sign-off, the models are 34 ps (slow) and 30 ps
+(typical) pessimistic on the setup of the ``pe_last`` input, and agree within
+6.1 ps elsewhere (run r26). Both are known limitations of release 2.1,
+listed on the pending list and in the release notes.
 
 15.6 Power
 ----------

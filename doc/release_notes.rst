@@ -2,7 +2,57 @@
 kiruna-ceq equalizer: release notes
 ===========================================
 
-1 Release 2.0
+1 Release 2.1
+=============
+
+Release 2.1 is release 2.0 with less power, and a drop-in for it at the modem
+top: the same outline, pins, supply straps and obstructions, each clock's
+mean register arrival within 50 ps of release 2.0's, and the same function
+cycle for cycle at every port and macro pin. Its RTL is release 2.0's with one
+patch (``rtl/v21/10_stage_gates.patch``), which puts a clock gate on each
+pipeline stage of the MAC units and on the sequencer's slot stages, so that an
+update's bubbles stop them. The clock tree is built again for power, 17
+levels deep instead of 34, with a delay at each root that restores release
+2.0's arrivals, and the spare flip-flops' clocks are tied low ("kiruna-ceq
+equalizer: design specification", section 10). Its design file is
+``designs/ceq_v21.json``, its locked testbench release 2.0's, and its
+sign-off configuration ``signoff/ceq_v21.toml``. ``make v21-gds`` builds its
+layout, and ``make handoff`` now writes its bundle into ``build/handoff-2.1``,
+with the abstract and timing models committed under ``views/2.1/``. The top
+replaces the netlist, the timing models, the parasitics and the abstract
+("kiruna-ceq equalizer: integration notes", section 15).
+
+The figures of release 2.1 are listed below.
+
+================================  ===============  =======================  =====
+Figure                            Aim or limit     Measured                 Run
+================================  ===============  =======================  =====
+Power, workload, typical corner   at most 33.0 mW  31.45 mW (37.57 in 2.0)  r26
+Synthesized cells                 at most 40,000   35,818 (35,633 in 2.0)   r26
+Setup slack, slow corner          at least 0       +1.417 ns                r26
+Hold slack, fast corner           at least 0       +0.076 ns                r26
+Die                               2,619,820 to     2,619,830 um2            r26
+                                  2,619,840 um2
+Mean register arrival against     within 50 ps     -10 and -38 ps on        r26
+release 2.0's, slow and fast                       ``clk``, +21 and -3 ps
+                                                   on ``pclk``
+Port models against release       within 50 ps     up to 1,943 ps and       r26
+2.0's                             and 10%          6,916%, not met
+Chip interval, latency            30, 1,970        30, 1,970 clocks         r26
+Tap update                        at most 20,000   at most 17,069 clocks    r26
+================================  ===============  =======================  =====
+
+The power comes down in three steps, each judged by the sign-off's power
+check on a routed layout (run r25): the tree built for power (-2.2 mW), the
+stage gates (-3.7 mW) and the tied spare clocks (-0.2 mW). Gates on the
+datapath banks took 1.6 mW more off but left the global route over its
+capacity in five placements, and downsizing gave 0.05 mW for 0.8 ns of setup
+slack, so neither was taken. Run r26 signed off the final layout with its
+figures recorded, run r27 compared the whole block with release 2.0's side
+by side with no difference, and the release run of all five configurations
+has not yet been made.
+
+2 Release 2.0
 =============
 
 Release 2.0 is an area-recovered derivative of release 1.2 with the same
@@ -62,7 +112,7 @@ r17 recorded its figures and ran the DRC deck with its extra rules on it. Run
 r19 compared the whole block with release 1.2's side by side, clock by
 clock, and found no difference.
 
-2 Release 1.2
+3 Release 1.2
 =============
 
 Release 1.2 is release 1.1 with one functional fix, made as a metal-only
@@ -99,7 +149,7 @@ known values. For the top, release 1.2 replaces the netlist, the timing
 models, the parasitics, the DEF and the GDS, and keeps the abstract and the
 constraints ("kiruna-ceq equalizer: integration notes", section 12).
 
-3 Release 1.1
+4 Release 1.1
 =============
 
 Release 1.1 is release 1.0 with one functional fix, made as a metal-only
@@ -136,7 +186,7 @@ For the top, release 1.1 replaces the netlist, the timing models, the
 parasitics, the DEF and the GDS, and keeps the abstract and the constraints
 ("kiruna-ceq equalizer: integration notes", section 11).
 
-4 Release 1.0
+5 Release 1.0
 =============
 
 Release 1.0 is the block ``ceq`` as signed off and handed to the modem top:
@@ -148,17 +198,18 @@ commit ccef1eb, which gave SIGNOFF PASS with nothing open. Run r07, from
 commit ec0a19e with the same layout, recorded the sign-off's figures and ran
 the DRC deck with its extra rules.
 
-5 Views
+6 Views
 =======
 
-``make handoff`` writes the views below from release 2.0's routed database
-into ``build/handoff-2.0``, with a manifest of their checksums, the commit and
-the run. ``make handoff-1.0``, ``make handoff-1.1`` and ``make handoff-1.2``
-write the earlier releases' bundles into ``build/handoff``,
-``build/handoff-1.1`` and ``build/handoff-1.2``. The abstract and the timing
-models are also committed, under ``views/`` for release 1.0 and
-``views/1.1/``, ``views/1.2/`` and ``views/2.0/`` for the others, and each
-release's sign-off proves its own equal to the layout on every run.
+``make handoff`` writes the views below from release 2.1's routed database
+into ``build/handoff-2.1``, with a manifest of their checksums, the commit and
+the run. ``make handoff-2.0``, ``make handoff-1.0``, ``make handoff-1.1`` and
+``make handoff-1.2`` write the earlier releases' bundles into
+``build/handoff-2.0``, ``build/handoff``, ``build/handoff-1.1`` and
+``build/handoff-1.2``. The abstract and the timing models are also committed,
+under ``views/`` for release 1.0 and ``views/1.1/``, ``views/1.2/``,
+``views/2.0/`` and ``views/2.1/`` for the others, and each release's sign-off
+proves its own equal to the layout on every run.
 
 =======================  ==================================================
 View                     File
@@ -177,7 +228,7 @@ Parasitics               ``spef/ceq_slow.spef``, ``spef/ceq_typical.spef``,
 How the top uses each view is given in "kiruna-ceq equalizer: integration
 notes", section 10.
 
-6 Changes since the first sign-off
+7 Changes since the first sign-off
 ==================================
 
 The changes since run r05 are listed below.
@@ -195,10 +246,51 @@ The changes since run r05 are listed below.
 * The hand-off bundle stands alone, with parasitics and models extracted as
   the sign-off times each corner, and an abstract with antenna data.
 
-7 Known limitations
+8 Known limitations
 ===================
 
-7.1 Release 2.0
+8.1 Release 2.1
+---------------
+
+The following are known and open in release 2.1.
+
+* The port timing models miss their aim: each port's arcs should lie within
+  50 ps and its pin capacitance within 10% of release 2.0's, and 3,947 arcs
+  and capacitances at the three corners do not (up to 1,943 ps on
+  ``scan_out[3]`` and 1,010 ps on ``smp_odd`` at the slow corner). The layout
+  is placed and routed anew and its tree rebuilt, so the port paths and each
+  port register's clock arrival (-372 ps to +141 ps) change. The top times its
+  boundary paths again with release 2.1's models. The miss stands on the
+  pending list.
+* Timed by its own models, release 2.1's bundle gives port setup slack 33.9
+  ps (slow) and 30.3 ps (typical) below the sign-off's, on the ``pe_last``
+  input, against the hand-off check's tolerance of 20 ps. The models are
+  pessimistic there, and the cause was not found (run r26). The miss stands on
+  the pending list.
+* The release run of all five configurations has not been made, so release
+  2.1 is signed off by run r26 alone, with its figures recorded, and releases
+  1.0 to 2.0 by run r23.
+* The root delays were set on the final layout. A change that moves the
+  placement moves the tree's latency by up to 0.3 ns, and the delays must be
+  set again.
+* ``pclk``'s registers spread over 0.52 ns at the slow corner (0.07 ns in
+  release 2.0), since its single buffers were taken out.
+* Four units are not proved equal to release 2.0's by the equivalence
+  checker: the MAC unit and the solver (not equal where a stage holds a value
+  that nothing reads) and both work arrays (undecided). The whole block was
+  compared with release 2.0's and no difference was found (run r27).
+* Three mutant survivors of the sign-off's draw are argued equivalent at the
+  ports: W2 and W4, as in release 2.0, and W17, the slot gate's step terms
+  stuck at 1, which only clocks the slot as release 2.0 does.
+* The sign-off's rtl check proves all but 318 of 23,842 compare points, which
+  rest on 20,000 random cycles, all FIR lane product bits.
+* Gates on the datapath banks would save 1.6 mW more and are not taken (run
+  r25), and the macros' 8.73 mW stay as the schedule fixes them.
+* The limitations of release 2.0 below on W13, W15, W16, the drc check,
+  extraction, the timing models, LVS, power and antennas across the block's
+  edge hold for release 2.1 as well.
+
+8.2 Release 2.0
 ---------------
 
 The following are known and open in release 2.0.
@@ -243,7 +335,7 @@ The following are known and open in release 2.0.
 * The limitations below on extraction, the timing models, LVS, power and
   antennas across the block's edge hold for release 2.0 as well.
 
-7.2 Releases 1.0 to 1.2
+8.3 Releases 1.0 to 1.2
 -----------------------
 
 The following are known and open in releases 1.0, 1.1 and 1.2, except where
