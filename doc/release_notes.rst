@@ -48,9 +48,10 @@ stage gates (-3.7 mW) and the tied spare clocks (-0.2 mW). Gates on the
 datapath banks took 1.6 mW more off but left the global route over its
 capacity in five placements, and downsizing gave 0.05 mW for 0.8 ns of setup
 slack, so neither was taken. Run r26 signed off the final layout with its
-figures recorded, run r27 compared the whole block with release 2.0's side
-by side with no difference, and the release run of all five configurations
-has not yet been made.
+figures recorded, with the DRC deck's extra rules, and then with the release
+bars, and run r27 compared the whole block with release 2.0's side by side
+with no difference. The release run of all five configurations has not yet
+been made.
 
 2 Release 2.0
 =============
@@ -268,8 +269,8 @@ The following are known and open in release 2.1.
   pessimistic there, and the cause was not found (run r26). The miss stands on
   the pending list.
 * The release run of all five configurations has not been made, so release
-  2.1 is signed off by run r26 alone, with its figures recorded, and releases
-  1.0 to 2.0 by run r23.
+  2.1 is signed off by run r26 alone, recorded and with the release bars, and
+  releases 1.0 to 2.0 by run r23.
 * The root delays were set on the final layout. A change that moves the
   placement moves the tree's latency by up to 0.3 ns, and the delays must be
   set again.

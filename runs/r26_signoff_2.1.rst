@@ -1,6 +1,6 @@
-============================================================
-r26: release 2.1's sign-off with its figures recorded
-============================================================
+===============================================================
+r26: release 2.1's sign-off, recorded and with the release bars
+===============================================================
 
 1 Run
 =====
@@ -101,6 +101,27 @@ models' setup slack at the ports is 33.9 ps and 30.3 ps below the sign-off's
 is 20 ps. The model is pessimistic there, which is safe for the top, but the
 cause was not found, and the miss stands on the pending list
 (``handoff_timing_2.1``). Release 2.0's models agreed within 8.9 ps.
+
+The same layout was then signed off with the release bars, ``signoff run
+signoff/ceq_v21.toml -j 8 --release`` at commit f7d13a5 in 37 minutes, with
+nothing open and every figure within 2% of the recorded row:
+
+.. code-block:: text
+
+   PASS  rebuilt      4 of 4 items passed, 1 s
+   PASS  lock         3 of 3 items passed, 1 s
+   PASS  mutants      2 of 2 items passed, 1765 s
+   PASS  rtl          7 of 7 items passed, 1770 s
+   PASS  lvs          12 of 12 items passed, 1888 s
+   PASS  drc          3 of 3 items passed, 1913 s
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   PASS  goals        9 of 9 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS ceq_v21: 31 passed; not applicable: frozen, levels, faults
+
+The mutant draw gave the same three survivors. The release run of all five
+configurations from a clean checkout was not run in this session and stands
+on the pending list.
 
 3 Hold margins and worst paths
 ==============================
