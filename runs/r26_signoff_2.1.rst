@@ -100,11 +100,16 @@ models' setup slack at the ports is 33.9 ps and 30.3 ps below the sign-off's
 ``pe_last`` into ``u_solver.u_intake.dropped_sets[7]``, where the tolerance
 is 20 ps. The model is pessimistic there, which is safe for the top, but the
 cause was not found, and the miss stands on the pending list
-(``handoff_timing_2.1``). Release 2.0's models agreed within 8.9 ps. One
-difference was seen and not tested as the cause: the clock now enters a delay
-cell, and the model's clock-tree arc of ``clk`` at the slow corner runs from
-2.52 to 2.96 ns over its transition index, against 2.60 to 2.87 ns in release
-2.0's model.
+(``handoff_timing_2.1``). Release 2.0's models agreed within 8.9 ps. The
+clock now enters a delay cell, and the model's clock-tree arc of ``clk`` at
+the slow corner runs from 2.52 to 2.96 ns over its transition index, against
+2.60 to 2.87 ns in release 2.0's model. A trial layout in a folder of its own
+(``build/v21-rootbuf``, the same settings with a buf_4 ahead of the delay
+chain, its slack and parasitics signed off with ``--only parasitics,slack``,
+its bundle built and checked the same way) left the models 28.6 ps (slow) and
+23.9 ps (typical) pessimistic on the same input, so the delay cell at the
+pin accounts for about 5 ps of the difference. The trial changed nothing in
+release 2.1.
 
 The same layout was then signed off with the release bars, ``signoff run
 signoff/ceq_v21.toml -j 8 --release`` at commit f7d13a5 in 37 minutes, with
