@@ -51,8 +51,9 @@ $(V21_BUILD)/design.json: designs/ceq_v21.json
 V21_FLOW := BUILD=$(V21_BUILD) DESIGN_JSON=$(V21_DESIGN) THREADS=8 FLOW_CONFIG=flow/v21/config.mk \
   FLOOR_SCRIPTS="flow/v2/config.mk flow/v21/config.mk flow/v2/floorplan.tcl flow/scan_swap.tcl flow/macros.tcl \
                  flow/v2/macros.tcl flow/pdn.tcl flow/tracks.tcl flow/v21/fastroute.tcl" \
-  PLACE_SCRIPTS="flow/v2/scan_stitch.tcl flow/scan_stitch.tcl flow/v21/pins.tcl flow/v21/pins_2.0.tcl" \
-  RESIZE_SCRIPTS="flow/spares.tcl flow/v21/spares.tcl" \
+  PLACE_SCRIPTS="flow/v2/scan_stitch.tcl flow/scan_stitch.tcl flow/v21/pins.tcl flow/v21/pins_2.0.tcl \
+                 $(if $(PORT_CELL_PLACES),flow/v21/port_buffers.tcl flow/v21/port_cells.tcl flow/v21/port_cells_2.0.tcl)" \
+  RESIZE_SCRIPTS="flow/spares.tcl flow/v21/spares.tcl $(if $(PORT_CELL_PLACES),flow/v21/resize.tcl)" \
   CTS_SCRIPTS="flow/clock_repair.tcl flow/v21/clock_tree.tcl flow/v21/sizing.tcl" \
   ROUTING_SCRIPT=flow/v21/fastroute.tcl
 

@@ -38,12 +38,25 @@ export CLOCK_ROOT_DELAY_CLK  = sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_
 export CLOCK_ROOT_DELAY_PCLK =
 
 # ------------------------------------------------------------------------------
-# Spare cells
+# Spare cells and port cells
 # ------------------------------------------------------------------------------
 
 # Spare flip-flops are left off the clock tree (tie) or kept on it (tree)
 export PRE_RESIZE_TCL    = $(PROJECT_DIR)/flow/v21/spares.tcl
 export SPARE_FLOP_CLOCKS ?= tie
+
+# Trial layouts may put the port buffers at the places of release 2.0's port
+# cells, moved there after global placement (placed) or fixed there before
+# it (fixed). Release 2.1's layout is made without.
+PORT_CELL_PLACES ?=
+export PORT_CELL_PLACES
+ifneq ($(PORT_CELL_PLACES),)
+export PRE_RESIZE_TCL = $(PROJECT_DIR)/flow/v21/resize.tcl
+endif
+ifeq ($(PORT_CELL_PLACES),fixed)
+export PRE_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/v21/port_buffers.tcl
+export DONT_BUFFER_PORTS    = 1
+endif
 
 # ------------------------------------------------------------------------------
 # Sizing
