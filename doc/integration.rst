@@ -940,8 +940,10 @@ changes is the model that the top times its own side with, so the top times
 its boundary paths again with release 2.1's models at every corner. Timed
 against the block's own sign-off, the models are 34 ps (slow) and 30 ps
 (typical) pessimistic on the setup of the ``pe_last`` input, and agree within
-6.1 ps elsewhere (run r26). Both are known limitations of release 2.1,
-listed on the pending list and in the release notes.
+6.1 ps elsewhere (run r26). The input's port buffer stands 1,145 um from its
+pin, so the model's pin capacitance of ``pe_last`` holds the port's wire
+(0.1742 pF, against 0.0135 pF in release 2.0). Both are known limitations of
+release 2.1, listed on the pending list and in the release notes.
 
 15.6 Power
 ----------

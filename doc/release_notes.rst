@@ -266,8 +266,11 @@ The following are known and open in release 2.1.
 * Timed by its own models, release 2.1's bundle gives port setup slack 33.9
   ps (slow) and 30.3 ps (typical) below the sign-off's, on the ``pe_last``
   input, against the hand-off check's tolerance of 20 ps. The models are
-  pessimistic there, and the cause was not found (run r26). The miss stands on
-  the pending list.
+  pessimistic there (run r26). The placer left the input's port buffer 1,145
+  um from its pin, so the port's wire counts into the pin capacitance of the
+  model. A trial layout with the port cells at release 2.0's places agreed
+  within 2.4 ps but moved the clock arrivals, and was not taken (run r29). The
+  miss stands on the pending list.
 * The release run of all five configurations has not been made, so release
   2.1 is signed off by run r26 alone, recorded and with the release bars, and
   releases 1.0 to 2.0 by run r23.

@@ -43,6 +43,7 @@ r24   fadec52  power (o)  35,633  484     +1.196     0         +0.051         0 
 r25   565f0db  layout     35,826  484     +1.465     0         +0.060         0          n/a      843,473     r25 (p)
 r26   276430b  sign-off   35,818  484     +1.417     0         +0.076         0          0        843,473     r26
 r27   f56bac0  RTL (q)    35,818  n/a     n/a        n/a       n/a            n/a        n/a      n/a         r27
+r29   87946ca  trial (r)  35,818  484     +1.438     0         +0.030         0          n/a      840,106     r29
 ====  =======  =========  ======  ======  =========  ========  =============  =========  =======  ==========  ======
 
 Commit is that of the project tree, and the RTL of r02b to r04 is that of
@@ -138,6 +139,10 @@ the r25 record.
 (q) The block comparison of releases 2.0 and 2.1 in simulation, and the unit
 proofs against release 2.0, on the RTL of both releases. No layout was made.
 
+(r) A trial layout of release 2.1 with its port cells at release 2.0's places
+(trial A), signed off for parasitics and slack alone. Two further trials
+stopped at global route. Release 2.1 keeps the layout of run r26.
+
 Release 1.0's RTL is frozen at commit 2506cee. The rtl folder has not
 changed since, and every later RTL change names its reason (a report, a
 review finding or a failing test). Release 2.0's RTL is frozen with the
@@ -204,3 +209,6 @@ folder of commit d6d8e6f, the RTL of runs r25 to r27. Its outline is release
   (r26_signoff_2.1.rst)
 * r27: releases 2.0 and 2.1 compared side by side, and the unit proofs
   (r27_block_comparison_2.1.rst)
+* r29: release 2.1's port cells at release 2.0's places, the cause of the
+  models' pessimism at ``pe_last`` and three trial layouts
+  (r29_port_cells.rst)
