@@ -50,8 +50,10 @@ capacity in five placements, and downsizing gave 0.05 mW for 0.8 ns of setup
 slack, so neither was taken. Run r26 signed off the final layout with its
 figures recorded, with the DRC deck's extra rules, and then with the release
 bars, and run r27 compared the whole block with release 2.0's side by side
-with no difference. The release run of all five configurations has not yet
-been made.
+with no difference. The release run r28 signed off all five configurations
+from a clean checkout with SIGNOFF PASS and nothing open, on the same
+layout, and rebuilt the routed DEFs of releases 1.0 to 2.0 equal to run
+r23's.
 
 2 Release 2.0
 =============
@@ -271,9 +273,6 @@ The following are known and open in release 2.1.
   model. A trial layout with the port cells at release 2.0's places agreed
   within 2.4 ps but moved the clock arrivals, and was not taken (run r29). The
   miss stands on the pending list.
-* The release run of all five configurations has not been made, so release
-  2.1 is signed off by run r26 alone, recorded and with the release bars, and
-  releases 1.0 to 2.0 by run r23.
 * The root delays were set on the final layout. A change that moves the
   placement moves the tree's latency by up to 0.3 ns, and the delays must be
   set again.

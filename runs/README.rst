@@ -43,6 +43,7 @@ r24   fadec52  power (o)  35,633  484     +1.196     0         +0.051         0 
 r25   565f0db  layout     35,826  484     +1.465     0         +0.060         0          n/a      843,473     r25 (p)
 r26   276430b  sign-off   35,818  484     +1.417     0         +0.076         0          0        843,473     r26
 r27   f56bac0  RTL (q)    35,818  n/a     n/a        n/a       n/a            n/a        n/a      n/a         r27
+r28   87946ca  release    35,818  484     +1.417     0         +0.076         0          0 (e)    843,473     r28 (s)
 r29   87946ca  trial (r)  35,818  484     +1.438     0         +0.030         0          n/a      840,106     r29
 ====  =======  =========  ======  ======  =========  ========  =============  =========  =======  ==========  ======
 
@@ -125,7 +126,7 @@ runs r12 and r17. Run r22, the same release run from commit 3b1eaa7 in the
 earlier order, signed off release 1.0 and was lost with its machine in
 release 1.1's sign-off, so it has no row.
 
-Runs r24 to r27 belong to release 2.1, the power-recovered drop-in for
+Runs r24 to r29 belong to release 2.1, the power-recovered drop-in for
 release 2.0.
 
 (o) The power split of release 2.0's layout as run r23 rebuilt it, from that
@@ -142,6 +143,12 @@ proofs against release 2.0, on the RTL of both releases. No layout was made.
 (r) A trial layout of release 2.1 with its port cells at release 2.0's places
 (trial A), signed off for parasitics and slack alone. Two further trials
 stopped at global route. Release 2.1 keeps the layout of run r26.
+
+(s) The release run of all five releases from one clean checkout, release
+2.1 signed off first. Its row gives release 2.1's figures, and releases 1.0
+to 2.0 gave those of r12 and r17. It rebuilt the routed DEFs of releases 1.0
+to 2.0 equal to run r23's and release 2.1's equal to run r26's. Its make
+target failed on release 2.1's two own-check misses alone.
 
 Release 1.0's RTL is frozen at commit 2506cee. The rtl folder has not
 changed since, and every later RTL change names its reason (a report, a
@@ -209,6 +216,8 @@ folder of commit d6d8e6f, the RTL of runs r25 to r27. Its outline is release
   (r26_signoff_2.1.rst)
 * r27: releases 2.0 and 2.1 compared side by side, and the unit proofs
   (r27_block_comparison_2.1.rst)
+* r28: the release run of all five releases, with every sign-off passed and
+  release 2.1's two own-check misses (r28_release_run.rst)
 * r29: release 2.1's port cells at release 2.0's places, the cause of the
   models' pessimism at ``pe_last`` and three trial layouts
   (r29_port_cells.rst)
