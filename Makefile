@@ -25,6 +25,7 @@ include faults.mk
 include proofs.mk
 include doc.mk
 include tools/eco.mk
+include tools/port_eco.mk
 include tools/unit.mk
 include tools/units.mk
 include tools/units_equiv.mk

@@ -163,3 +163,33 @@ v21-release-checks: v21-checks
 v21-dropin-checks:
 	$(MAKE) --no-print-directory -f checks/checks.mk check-abstract check-arrivals check-models \
 	  CHECK_DESIGN=$(V21_DESIGN) DROPIN_BUNDLE=build/handoff-2.1 DROPIN_VIEWS=views/2.0 DROPIN_BUILD=build/checks-v21/dropin
+
+# ------------------------------------------------------------------------------
+# Port cell trial change
+# ------------------------------------------------------------------------------
+
+# The trial change of make v21-port-eco, signed off for parasitics and slack
+# alone, with its bundle timed against that sign-off and held to release
+# 2.0's arrivals and models. Every check runs, and the target fails at the
+# end if any of them failed.
+V21_PORT_ECO ?= build/v21-port-eco
+
+V21_PORT_ECO_BUNDLE := HANDOFF=build/handoff-port-eco HANDOFF_DATABASE=$(V21_PORT_ECO)/6_final.odb \
+  HANDOFF_DEF=$(V21_PORT_ECO)/final.def HANDOFF_GDS=$(V21_PORT_ECO)/final.gds HANDOFF_DESIGN=$(V21_DESIGN) \
+  HANDOFF_VIEWS=build/views-port-eco HANDOFF_SIGNOFF=$(SIGNOFF_OUT)/v21-port-eco HANDOFF_RUN=trial
+
+.PHONY: v21-port-eco-checks
+
+v21-port-eco-checks:
+	rm -rf build/handoff-port-eco build/checks-port-eco
+	python3 scripts/port_distance.py $(V21_PORT_ECO)/final.def --show pe_last pe_valid
+	MAKEFLAGS= signoff run signoff/ceq_v21.toml -D layout=$(V21_PORT_ECO) -D design_file=$(V21_DESIGN) \
+	  --only parasitics,slack -j 8 --out $(SIGNOFF_OUT)/v21-port-eco > $(SIGNOFF_OUT)/v21-port-eco.log 2>&1; \
+	  status=$$?; tail -4 $(SIGNOFF_OUT)/v21-port-eco.log; \
+	  $(MAKE) --no-print-directory -j3 $(V21_PORT_ECO_BUNDLE) handoff-bundle > /dev/null || status=1; \
+	  $(MAKE) --no-print-directory -k -j3 $(V21_PORT_ECO_BUNDLE) handoff-check-model-slow handoff-check-model-typical \
+	    handoff-check-model-fast || status=1; \
+	  $(MAKE) --no-print-directory -f checks/checks.mk check-arrivals check-models -k CHECK_DESIGN=$(V21_DESIGN) \
+	    DROPIN_DATABASE=$(V21_PORT_ECO)/6_final.odb DROPIN_LIB_DIR=build/handoff-port-eco/lib \
+	    DROPIN_SPEF_DIR=build/handoff-port-eco/spef DROPIN_BUILD=build/checks-port-eco || status=1; \
+	  exit $$status

@@ -270,9 +270,10 @@ The following are known and open in release 2.1.
   input, against the hand-off check's tolerance of 20 ps. The models are
   pessimistic there (run r26). The placer left the input's port buffer 1,145
   um from its pin, so the port's wire counts into the pin capacitance of the
-  model. A trial layout with the port cells at release 2.0's places agreed
-  within 2.4 ps but moved the clock arrivals, and was not taken (run r29). The
-  miss stands on the pending list.
+  model. A trial change on the routed database that moves the port cells
+  and their edge diodes to release 2.0's places agrees within 16.1 ps and
+  leaves the clock arrivals, setup and hold as they are (run r29). It is not
+  yet taken into release 2.1, and the miss stands on the pending list.
 * The root delays were set on the final layout. A change that moves the
   placement moves the tree's latency by up to 0.3 ns, and the delays must be
   set again.

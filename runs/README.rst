@@ -142,7 +142,8 @@ proofs against release 2.0, on the RTL of both releases. No layout was made.
 
 (r) A trial layout of release 2.1 with its port cells at release 2.0's places
 (trial A), signed off for parasitics and slack alone. Two further trials
-stopped at global route. Release 2.1 keeps the layout of run r26.
+stopped at global route, and a trial change on the routed database (trial
+C) is given in the r29 record. Release 2.1 keeps the layout of run r26.
 
 (s) The release run of all five releases from one clean checkout, release
 2.1 signed off first. Its row gives release 2.1's figures, and releases 1.0
@@ -219,5 +220,5 @@ folder of commit d6d8e6f, the RTL of runs r25 to r27. Its outline is release
 * r28: the release run of all five releases, with every sign-off passed and
   release 2.1's two own-check misses (r28_release_run.rst)
 * r29: release 2.1's port cells at release 2.0's places, the cause of the
-  models' pessimism at ``pe_last`` and three trial layouts
-  (r29_port_cells.rst)
+  models' pessimism at ``pe_last``, three trial layouts and a trial change
+  on the routed database that closes it (r29_port_cells.rst)

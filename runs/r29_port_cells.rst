@@ -32,12 +32,12 @@ against 0.0237 pF. The other pins' capacitances differ for the same reason
 2 Trials
 ========
 
-Two trial layouts were built into folders of their own at commit 87946ca
+Trials A and B were built into folders of their own at commit 87946ca
 with the trial switch ``PORT_CELL_PLACES``, which takes each port's one cell
 to the place of release 2.0's port cell from a place file generated from
 release 2.0's routed DEF (``scripts/port_cell_file.py``). Release 2.1's
 layout is made without it, and run r28 rebuilt it unchanged from the same
-commit. Both trials were first run in an earlier session on a machine that
+commit. Both were first run in an earlier session on a machine that
 was then replaced. They were run again here, and the moved distance, slack,
 arrivals, model timing and overflow came out as in the first runs.
 
@@ -96,32 +96,79 @@ tracks over on four edges near the same corner, and it was stopped there:
    port_buffers: 206 port buffers, 206 of them fixed at release 2.0's places
    [INFO GRT-9010] 4 gcell edges exceed the adjusted capacity by 4 tracks; all have free tracks.
 
+Trial C changes release 2.1's routed database instead (``make
+v21-port-eco``, ``flow/v21/port_eco.tcl``), so that the clock tree and every
+other cell stay where they are. Each port cell and its edge diode move to
+the place of release 2.0's port cell, a buffer that release 2.0 had larger
+takes release 2.0's size, detailed placement legalizes them, and the router
+routes the nets of every moved cell again. Delay cells keep their size. A
+first version left the edge diodes at their old places, so the port wire of
+``pe_last`` still ran 1.1 mm to its diode and the pin capacitance rose to
+0.190 pF. A second took release 2.0's cell for every port and lost a delay
+cell on ``pe_data[5]``, which then missed hold by 11.8 ps at the fast corner
+in mode shift. A third moved the cells without resizing, and the buffer of
+``pe_valid`` (buf_1) then drove its wire from the edge with 1.102 ns of setup
+slack at the slow corner. The final version (``make v21-port-eco-checks``)
+gave:
+
+.. code-block:: text
+
+   port_eco: 206 port cells at release 2.0's places, moved 30287 um in all, 4 of them given release 2.0's cell
+   port_eco: 324 cells moved, 408 nets routed again
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO ANT-0002] Found 0 net violations.
+   figures: period_ns=8.68 setup_slack_ns=1.4172 hold_slack_ns=0.076009
+   handoff_timing: model   func  slow    setup   1.7061 ns, sign-off   1.7198 ns, difference  -13.8 ps, agrees
+   handoff_timing: model   func  slow    hold    0.3021 ns, sign-off   0.2860 ns, difference  +16.1 ps, agrees
+   handoff_timing: model   func  typical setup   2.6750 ns, sign-off   2.6817 ns, difference   -6.6 ps, agrees
+   handoff_timing: model   func  fast    setup   3.2370 ns, sign-off   3.2416 ns, difference   -4.6 ps, agrees
+   ARRIVALS PASS: 4 mean register arrivals within 50 ps of the reference, largest difference -38 ps on clk at fast
+   MODELS FAIL: 3533 misses against the reference at slow, typical, fast
+
+The routed DEF of trial C has the SHA-256
+7facc67e62b0b0f5e9ba6a9ed18d3f948179fbf95c1cf24f343bb51c078f91ec.
+
 3 Result
 ========
 
 The trial layouts are compared with release 2.1's below.
 
-=========================================  ==============  ================  ==================
-Figure                                     Release 2.1     Trial A           Trial A, roots set
-=========================================  ==============  ================  ==================
-Port cells over 100 um from their pin      123             98                98
-Setup slack, slow (ns)                     +1.417          +1.4375           not routed
-Hold slack, fast (ns)                      +0.076          +0.030            not routed
-Global route overflow (tracks)             0               0                 1
-Models against sign-off, setup (ps)        -33.9, -30.3    +1.7, +1.5, -2.4  not routed
-Model misses against release 2.0           3,947           3,383             not routed
-Largest clk arrival difference (ps)        -38             -294              not routed
-Standard-cell area (um2)                   843,473         840,106           not routed
-=========================================  ==============  ================  ==================
+=========================================  ==============  ================  ==================  ================
+Figure                                     Release 2.1     Trial A           Trial A, roots set  Trial C (change)
+=========================================  ==============  ================  ==================  ================
+Port cells over 100 um from their pin      123             98                98                  99
+Setup slack, slow (ns)                     +1.417          +1.4375           not routed          +1.417
+Hold slack, fast (ns)                      +0.076          +0.030            not routed          +0.076
+Global route overflow (tracks)             0               0                 1                   n/a
+Models against sign-off, setup (ps)        -33.9, -30.3    +1.7, +1.5, -2.4  not routed          -13.8, -6.6, -4.6
+Model misses against release 2.0           3,947           3,383             not routed          3,533
+Largest clk arrival difference (ps)        -38             -294              not routed          -38
+Standard-cell area (um2)                   843,473         840,106           not routed          843,500
+=========================================  ==============  ================  ==================  ================
 
-The cause of the models' pessimism at ``pe_last`` is found, and a layout
-with the port cells at release 2.0's places closes it. Such a layout needs
-the root delays set again and its global route brought to no overflow, and
-it is then a new layout of release 2.1 that must be signed off and recorded
-again. That was not done in this session, so release 2.1 keeps the layout of
-run r26, and ``handoff_timing_2.1`` stays on the pending list with this
-cause. The trial's power was not measured again here, and its gate-level
-and other checks were not run.
-Even with the port cells in place, the models differ from release 2.0's at
-3,383 arcs and capacitances, since each port register's own clock arrival
-and the paths behind the port cells change with the tree.
+The cause of the models' pessimism at ``pe_last`` is found, and trial C, a
+change on release 2.1's routed database, closes it within the hand-off
+check's 20 ps at every corner while the clock arrivals, setup and hold stay
+as they are. Trial C was signed off for parasitics and slack, and then for
+placement, routing, antennas, electrical rules, corners, clocks and
+constraints, each of which passed:
+
+.. code-block:: text
+
+   PASS  placement    3 of 3 items passed, 17 s
+   PASS  antenna      1 of 1 items passed, 56 s
+   PASS  electrical   19 of 19 items passed, 146 s
+   PASS  clocks       16 of 16 items passed, 236 s
+   PASS  routing      6 of 6 items passed, 252 s
+   figures: die_area_um2=2.6198e+06 core_area_um2=2.4583e+06 cell_area_um2=8.435e+05 wire_length_um=3.2045e+06 timed_endpoints=32954
+
+Its GDS was not written, and its power, gate-level runs, equivalence, DRC,
+LVS, grid and own layout checks were not run.
+Taking it into release 2.1 makes a new layout, which must be built by the
+flow's last stage, signed off and recorded again, its views rebuilt, and the
+release run made again, which did not fit in this session. Release 2.1
+therefore keeps the layout of run r26, and ``handoff_timing_2.1`` stays on
+the pending list with this fix. Even with the port cells in place, the
+models differ from release 2.0's at over 3,300 arcs and capacitances, since
+each port register's own clock arrival and the paths behind the port cells
+change with the tree, so ``dropin_models`` stays open as well.
