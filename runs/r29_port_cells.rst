@@ -101,15 +101,15 @@ v21-port-eco``, ``flow/v21/port_eco.tcl``), so that the clock tree and every
 other cell stay where they are. Each port cell and its edge diode move to
 the place of release 2.0's port cell, a buffer that release 2.0 had larger
 takes release 2.0's size, detailed placement legalizes them, and the router
-routes the nets of every moved cell again. Delay cells keep their size. A
-first version left the edge diodes at their old places, so the port wire of
-``pe_last`` still ran 1.1 mm to its diode and the pin capacitance rose to
-0.190 pF. A second took release 2.0's cell for every port and lost a delay
-cell on ``pe_data[5]``, which then missed hold by 11.8 ps at the fast corner
-in mode shift. A third moved the cells without resizing, and the buffer of
-``pe_valid`` (buf_1) then drove its wire from the edge with 1.102 ns of setup
-slack at the slow corner. The final version (``make v21-port-eco-checks``)
-gave:
+routes the nets of every moved cell again. Delay cells keep their size.
+Three earlier versions fell short. The first left the edge diodes at their
+old places, so the port wire of ``pe_last`` still ran 1.1 mm to its diode
+and the pin capacitance rose to 0.190 pF. The second moved the diodes too
+but no cell was resized, and the buffer of ``pe_valid`` (buf_1) then drove
+its wire from the edge with 1.102 ns of setup slack at the slow corner. The
+third took release 2.0's cell for every port and lost a delay cell on
+``pe_data[5]``, which then missed hold by 11.8 ps at the fast corner in mode
+shift. The final version (``make v21-port-eco-checks``) gave:
 
 .. code-block:: text
 
