@@ -191,15 +191,19 @@ DROPIN_SDC           ?= constraints/ceq_func.sdc
 DROPIN_BUILD         ?= build/checks-dropin
 DROPIN_THREADS       ?= 2
 DROPIN_MODEL_CORNERS ?= slow typical fast
+DROPIN_SHOW_PINS     ?= pe_last
 DROPIN_ARRIVALS      ?= clk:slow:3.041 clk:fast:1.264 pclk:slow:1.157 pclk:fast:0.508
 
 DROPIN_ARRIVAL_TOLERANCE     ?= 0.050
 DROPIN_ARC_TOLERANCE         ?= 0.050
 DROPIN_CAPACITANCE_TOLERANCE ?= 10
 
+DROPIN_REGISTERS              ?=
+DROPIN_REFERENCE_ARRIVALS_DIR ?= build/reference-arrivals-2.0
+
 DROPIN_ARRIVAL_CORNERS := $(sort $(foreach figure,$(DROPIN_ARRIVALS),$(word 2,$(subst :, ,$(figure)))))
 
-.PHONY: check-abstract check-arrivals check-models
+.PHONY: check-abstract check-arrivals check-register-arrivals check-models reference-arrivals-2.0
 
 check-abstract:
 	@mkdir -p $(DROPIN_BUILD)
@@ -207,24 +211,60 @@ check-abstract:
 	  --antenna-report $(DROPIN_BUILD)/antenna.tsv
 
 # A corner whose clock report fails leaves no report, so its figures count as
-# missing
+# missing. Each report also writes the arrival of every register for
+# check-register-arrivals.
 dropin_clock_report = echo "clock report of $(DROPIN_DATABASE) at corner $(1)"; \
   CHECK_DATABASE=$(DROPIN_DATABASE) CHECK_CORNER=$(1) CHECK_LIBS="$(call corner_libs,$(1))" \
   CHECK_SDC=$(DROPIN_SDC) CHECK_RC=$(KIT_PLATFORM)/setRC.tcl CHECK_SPEF=$(DROPIN_SPEF_DIR)/ceq_$(1).spef \
-  CHECK_OUT=$(DROPIN_BUILD)/arrivals/$(1).txt \
+  CHECK_OUT=$(DROPIN_BUILD)/arrivals/$(1).txt CHECK_REGISTER_ARRIVALS=$(DROPIN_BUILD)/arrivals/$(1).tsv \
   timeout 1200 $(CHECK_LAYOUT) -threads $(DROPIN_THREADS) -exit checks/clock_report.tcl \
   > $(DROPIN_BUILD)/arrivals/$(1).log 2>&1 \
-  || { rm -f $(DROPIN_BUILD)/arrivals/$(1).txt; grep "ERROR\|Error\|FAIL" $(DROPIN_BUILD)/arrivals/$(1).log | head -5; \
+  || { rm -f $(DROPIN_BUILD)/arrivals/$(1).txt $(DROPIN_BUILD)/arrivals/$(1).tsv; \
+       grep "ERROR\|Error\|FAIL" $(DROPIN_BUILD)/arrivals/$(1).log | head -5; \
        echo "arrivals: clock report of corner $(1) failed"; };
 
 check-arrivals:
 	@mkdir -p $(DROPIN_BUILD)/arrivals
-	rm -f $(DROPIN_BUILD)/arrivals/*.txt
+	rm -f $(DROPIN_BUILD)/arrivals/*.txt $(DROPIN_BUILD)/arrivals/*.tsv
 	@$(foreach corner,$(DROPIN_ARRIVAL_CORNERS),$(call dropin_clock_report,$(corner)))
 	python3 checks/arrival_compare.py --reference $(DROPIN_ARRIVALS) --tolerance $(DROPIN_ARRIVAL_TOLERANCE) \
 	  $(foreach corner,$(DROPIN_ARRIVAL_CORNERS),--report $(corner) $(DROPIN_BUILD)/arrivals/$(corner).txt)
 
+# Reads the register files of the last check-arrivals with the same
+# DROPIN_BUILD, so it runs after that target and does not start it again
+check-register-arrivals:
+	@test -n "$(DROPIN_REGISTERS)" || { echo "REGISTER ARRIVALS FAIL: no register list, set DROPIN_REGISTERS"; exit 1; }
+	python3 checks/register_arrival_compare.py --registers $(DROPIN_REGISTERS) \
+	  $(foreach corner,$(DROPIN_ARRIVAL_CORNERS),--reference $(corner) $(DROPIN_REFERENCE_ARRIVALS_DIR)/$(corner).tsv \
+	    --measured $(corner) $(DROPIN_BUILD)/arrivals/$(corner).tsv)
+
+# ------------------------------------------------------------------------------
+# Reference arrivals of release 2.0
+# ------------------------------------------------------------------------------
+
+# Every register's clock arrival on release 2.0's routed design, from its
+# hand-off bundle (make handoff-2.0)
+REFERENCE_2_0_BUNDLE   ?= build/handoff-2.0
+REFERENCE_2_0_ARRIVALS ?= build/reference-arrivals-2.0
+
+reference_clock_report = echo "clock report of $(REFERENCE_2_0_BUNDLE)/db/ceq.odb at corner $(1)"; \
+  CHECK_DATABASE=$(REFERENCE_2_0_BUNDLE)/db/ceq.odb CHECK_CORNER=$(1) CHECK_LIBS="$(call corner_libs,$(1))" \
+  CHECK_SDC=$(DROPIN_SDC) CHECK_RC=$(KIT_PLATFORM)/setRC.tcl CHECK_SPEF=$(REFERENCE_2_0_BUNDLE)/spef/ceq_$(1).spef \
+  CHECK_OUT=$(REFERENCE_2_0_ARRIVALS)/$(1).txt CHECK_REGISTER_ARRIVALS=$(REFERENCE_2_0_ARRIVALS)/$(1).tsv \
+  timeout 1200 $(CHECK_LAYOUT) -threads $(DROPIN_THREADS) -exit checks/clock_report.tcl \
+  > $(REFERENCE_2_0_ARRIVALS)/$(1).log 2>&1 \
+  || { rm -f $(REFERENCE_2_0_ARRIVALS)/$(1).txt $(REFERENCE_2_0_ARRIVALS)/$(1).tsv; \
+       grep "ERROR\|Error\|FAIL" $(REFERENCE_2_0_ARRIVALS)/$(1).log | head -5; \
+       echo "REFERENCE ARRIVALS FAIL: clock report of corner $(1)"; exit 1; }; \
+  grep "^CLOCK REPORT" $(REFERENCE_2_0_ARRIVALS)/$(1).log;
+
+reference-arrivals-2.0:
+	@test -f $(REFERENCE_2_0_BUNDLE)/db/ceq.odb || { echo "REFERENCE ARRIVALS FAIL: no $(REFERENCE_2_0_BUNDLE)/db/ceq.odb, run make handoff-2.0"; exit 1; }
+	@mkdir -p $(REFERENCE_2_0_ARRIVALS)
+	rm -f $(REFERENCE_2_0_ARRIVALS)/*.txt $(REFERENCE_2_0_ARRIVALS)/*.tsv
+	@$(foreach corner,$(DROPIN_ARRIVAL_CORNERS),$(call reference_clock_report,$(corner)))
+
 check-models:
 	python3 checks/model_compare.py --arc-tolerance $(DROPIN_ARC_TOLERANCE) \
-	  --capacitance-tolerance $(DROPIN_CAPACITANCE_TOLERANCE) \
+	  --capacitance-tolerance $(DROPIN_CAPACITANCE_TOLERANCE) $(foreach pin,$(DROPIN_SHOW_PINS),--show-pin $(pin)) \
 	  $(foreach corner,$(DROPIN_MODEL_CORNERS),--corner $(corner) $(DROPIN_VIEWS)/ceq_$(corner).lib $(DROPIN_LIB_DIR)/ceq_$(corner).lib)

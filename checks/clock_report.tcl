@@ -75,11 +75,13 @@ set lines {}
 lappend lines "Clock insertion delay and skew, corner $corner, wires $wires, $tree_buffers clock drivers"
 lappend lines [format "%-6s %-10s %6s %9s %9s %9s %9s" clock sinks count "min (ns)" "mean" "max" "skew"]
 set sink_count 0
+set register_lines {}
 foreach clock [all_clocks] {
   set registers {}
   set macros {}
   foreach pin [all_registers -clock [get_name $clock] -clock_pins -edge_triggered] {
-    if {[string match spare_* [get_full_name [get_cells -of_objects $pin]]]} {
+    set instance [get_full_name [get_cells -of_objects $pin]]
+    if {[string match spare_* $instance]} {
       continue
     }
     set arrival [get_property $pin arrival_max_rise]
@@ -90,6 +92,7 @@ foreach clock [all_clocks] {
       lappend macros $arrival
     } else {
       lappend registers $arrival
+      lappend register_lines [format "%s\t%s\t%.4f" $instance [get_name $clock] $arrival]
     }
   }
   foreach {kind values} [list registers $registers SRAMs $macros all [concat $registers $macros]] {
@@ -105,6 +108,17 @@ set channel [open $::env(CHECK_OUT) w]
 puts $channel [join $lines "\n"]
 close $channel
 puts [join $lines "\n"]
+
+# Arrival of each register
+if {[info exists ::env(CHECK_REGISTER_ARRIVALS)] && $::env(CHECK_REGISTER_ARRIVALS) ne ""} {
+  set channel [open $::env(CHECK_REGISTER_ARRIVALS) w]
+  puts $channel "# Register clock arrivals, corner $corner, wires $wires, database $::env(CHECK_DATABASE)"
+  puts $channel "# instance\tclock\tarrival_max_rise (ns)"
+  foreach line $register_lines {
+    puts $channel $line
+  }
+  close $channel
+}
 
 if {$sink_count == 0} {
   puts "CLOCK REPORT FAIL: no clocked sink has an arrival at corner $corner"

@@ -26,6 +26,12 @@ CAPACITANCE_UNITS = {"ff": 1e-3, "pf": 1.0}
 
 MISS_LINES = 20
 
+# Interfaces of the block's pins, in the order of the report
+INTERFACES = ("smp", "pe", "chp", "apb", "clock and reset", "scan", "other")
+CLOCK_AND_RESET_PINS = ("clk", "pclk", "rst_n", "presetn")
+SCAN_PINS = ("scan_en", "scan_mode")
+SCAN_BUSES = ("scan_in", "scan_out")
+
 
 class LibertyError(Exception):
     pass
@@ -320,6 +326,22 @@ def same_number(first, second):
         return first == second
 
 
+def interface_of(pin):
+    """Interface of a pin name, bus bits included. A miss without a pin, and
+    a pin of no known interface, count as other."""
+    if pin is None:
+        return "other"
+    base = pin.split("[", 1)[0]
+    if base in CLOCK_AND_RESET_PINS:
+        return "clock and reset"
+    if base in SCAN_PINS or any(base.startswith(bus) for bus in SCAN_BUSES):
+        return "scan"
+    for prefix in INTERFACES[:4]:
+        if base.startswith(f"{prefix}_"):
+            return prefix
+    return "other"
+
+
 def arc_name(pin, key):
     parts = [part.split("=", 1)[1] for part in key[:-1]]
     occurrence = "" if key[-1] == "#1" else f" {key[-1]}"
@@ -331,20 +353,27 @@ def arc_name(pin, key):
 # ------------------------------------------------------------------------------
 
 
-def compare_corner(corner, reference_path, model_path, arc_tolerance, capacitance_tolerance, misses):
+def compare_corner(corner, reference_path, model_path, arc_tolerance, capacitance_tolerance, misses, shown_pins=()):
     try:
         reference = read_model(reference_path)
         model = read_model(model_path)
     except (OSError, LibertyError, ValueError, IndexError) as error:
-        misses.append(f"{corner}: {error}")
+        misses.append((f"{corner}: {error}", None))
         return None
 
     result = {"corner": corner, "pins": 0, "arcs": 0, "tables": 0, "missing": 0,
-              "arc": (0.0, "-"), "capacitance": (0.0, "-"), "failed": False}
+              "arc": (0.0, "-"), "capacitance": (0.0, "-"), "failed": False,
+              "interfaces": {interface: {"arc": None, "capacitance": None} for interface in INTERFACES},
+              "shown": {}}
 
-    def miss(line):
-        misses.append(f"{corner}: {line}")
+    def miss(line, pin=None):
+        misses.append((f"{corner}: {line}", pin))
         result["failed"] = True
+
+    def keep_largest(pin, kind, difference, where):
+        largest = result["interfaces"][interface_of(pin)]
+        if largest[kind] is None or abs(difference) > abs(largest[kind][0]):
+            largest[kind] = (difference, where)
 
     if reference["cell"] != model["cell"]:
         miss(f"cell {model['cell']} in place of {reference['cell']}")
@@ -354,33 +383,35 @@ def compare_corner(corner, reference_path, model_path, arc_tolerance, capacitanc
 
     for pin in sorted(set(reference["pins"]) | set(model["pins"])):
         if pin not in model["pins"] or pin not in reference["pins"]:
-            miss(f"pin {pin} only in the {'reference' if pin in reference['pins'] else 'model'}")
+            miss(f"pin {pin} only in the {'reference' if pin in reference['pins'] else 'model'}", pin)
             result["missing"] += 1
             continue
         result["pins"] += 1
         before = reference["pins"][pin]
         after = model["pins"][pin]
         if before["direction"] != after["direction"]:
-            miss(f"pin {pin} is {after['direction']} in place of {before['direction']}")
+            miss(f"pin {pin} is {after['direction']} in place of {before['direction']}", pin)
 
         # Pin capacitance
         for attribute in sorted(set(before["capacitance"]) | set(after["capacitance"])):
             if attribute not in before["capacitance"] or attribute not in after["capacitance"]:
-                miss(f"pin {pin} {attribute} only in the {'reference' if attribute in before['capacitance'] else 'model'}")
+                miss(f"pin {pin} {attribute} only in the {'reference' if attribute in before['capacitance'] else 'model'}",
+                     pin)
                 continue
             old = before["capacitance"][attribute]
             new = after["capacitance"][attribute]
             change = 0.0 if old == new else (new - old) / old * 100 if old else float("inf")
             if abs(change) > abs(result["capacitance"][0]):
                 result["capacitance"] = (change, f"{pin} {attribute} {old:.6f} to {new:.6f} pF")
+            keep_largest(pin, "capacitance", change, f"{corner}, {pin} {attribute}")
             if abs(change) > capacitance_tolerance:
-                miss(f"pin {pin} {attribute} {new:.6f} pF against {old:.6f} pF ({change:+.1f}%)")
+                miss(f"pin {pin} {attribute} {new:.6f} pF against {old:.6f} pF ({change:+.1f}%)", pin)
 
         # Timing arcs
         for key in sorted(set(before["arcs"]) | set(after["arcs"])):
             name = arc_name(pin, key)
             if key not in before["arcs"] or key not in after["arcs"]:
-                miss(f"arc {name} only in the {'reference' if key in before['arcs'] else 'model'}")
+                miss(f"arc {name} only in the {'reference' if key in before['arcs'] else 'model'}", pin)
                 result["missing"] += 1
                 continue
             result["arcs"] += 1
@@ -388,19 +419,90 @@ def compare_corner(corner, reference_path, model_path, arc_tolerance, capacitanc
             new_tables = after["arcs"][key]
             for table in sorted(set(old_tables) | set(new_tables)):
                 if table not in old_tables or table not in new_tables:
-                    miss(f"arc {name} {table} only in the {'reference' if table in old_tables else 'model'}")
+                    miss(f"arc {name} {table} only in the {'reference' if table in old_tables else 'model'}", pin)
                     continue
                 result["tables"] += 1
                 try:
                     difference = table_difference(old_tables[table], new_tables[table])
                 except LibertyError as error:
-                    miss(f"arc {name} {table}: {error}")
+                    miss(f"arc {name} {table}: {error}", pin)
                     continue
                 if abs(difference) > abs(result["arc"][0]):
                     result["arc"] = (difference, f"{name} {table}")
+                keep_largest(pin, "arc", difference, f"{corner}, {name} {table}")
                 if abs(difference) > arc_tolerance:
-                    miss(f"arc {name} {table} differs by {difference * 1000:+.1f} ps")
+                    miss(f"arc {name} {table} differs by {difference * 1000:+.1f} ps", pin)
+
+    # Pins asked for by name
+    for pin in shown_pins:
+        before = reference["pins"].get(pin)
+        after = model["pins"].get(pin)
+        result["shown"][pin] = (before["capacitance"] if before else None, after["capacitance"] if after else None)
+        if before is None and after is None:
+            miss(f"pin {pin} is in neither file", pin)
     return result
+
+
+# ------------------------------------------------------------------------------
+# Reports by interface and by pin
+# ------------------------------------------------------------------------------
+
+
+def print_interfaces(misses, results):
+    counts = {interface: 0 for interface in INTERFACES}
+    for _, pin in misses:
+        counts[interface_of(pin)] += 1
+    largest = {interface: {"arc": None, "capacitance": None} for interface in INTERFACES}
+    for result in results:
+        if result is None:
+            continue
+        for interface, figures in result["interfaces"].items():
+            for kind, figure in figures.items():
+                if figure is not None and (largest[interface][kind] is None
+                                           or abs(figure[0]) > abs(largest[interface][kind][0])):
+                    largest[interface][kind] = figure
+
+    rows = []
+    for interface in INTERFACES:
+        arc = largest[interface]["arc"]
+        capacitance = largest[interface]["capacitance"]
+        arc_where = "-" if arc is None else "every table equal" if arc[0] == 0 else arc[1]
+        capacitance_where = "-" if capacitance is None else \
+            "every capacitance equal" if capacitance[0] == 0 else capacitance[1]
+        rows.append((interface, str(counts[interface]),
+                     "-" if arc is None else f"{arc[0] * 1000:+.1f}", arc_where,
+                     "-" if capacitance is None else f"{capacitance[0]:+.2f}", capacitance_where))
+    heading = ("interface", "misses", "largest arc (ps)", "corner and arc", "largest cap (%)", "corner and pin")
+    widths = [max(len(row[column]) for row in rows + [heading]) for column in range(len(heading))]
+    print("Misses over all corners and largest differences by interface")
+    for row in [heading] + rows:
+        print(f"{row[0]:<{widths[0]}}  {row[1]:>{widths[1]}}  {row[2]:>{widths[2]}}  {row[3]:<{widths[3]}}  "
+              f"{row[4]:>{widths[4]}}  {row[5]}".rstrip())
+
+
+def print_pin(pin, corners, results):
+    print(f"Capacitance of pin {pin}")
+    print(f"{'corner':<8} {'attribute':<17} {'reference (pF)':>14} {'model (pF)':>10} {'difference (%)':>14}")
+    for (corner, _, _), result in zip(corners, results):
+        if result is None:
+            print(f"{corner:<8} not read")
+            continue
+        before, after = result["shown"][pin]
+        if before is None or after is None:
+            where = "neither file" if before is None and after is None else \
+                "the model only" if before is None else "the reference only"
+            print(f"{corner:<8} pin in {where}")
+            continue
+        attributes = sorted(set(before) | set(after))
+        if not attributes:
+            print(f"{corner:<8} no capacitance given")
+        for attribute in attributes:
+            old = before.get(attribute)
+            new = after.get(attribute)
+            change = "-" if old is None or new is None else \
+                f"{0.0 if old == new else (new - old) / old * 100 if old else float('inf'):+.2f}"
+            print(f"{corner:<8} {attribute:<17} {'-' if old is None else f'{old:.6f}':>14} "
+                  f"{'-' if new is None else f'{new:.6f}':>10} {change:>14}")
 
 
 # ------------------------------------------------------------------------------
@@ -414,15 +516,18 @@ def main():
                         help="corner name, reference Liberty and Liberty under test")
     parser.add_argument("--arc-tolerance", type=float, default=0.050, help="ns")
     parser.add_argument("--capacitance-tolerance", type=float, default=10.0, help="percent")
+    parser.add_argument("--show-pin", action="append", default=[], metavar="NAME",
+                        help="print this pin's capacitance at every corner, and fail where it is missing")
     arguments = parser.parse_args()
+    shown_pins = list(dict.fromkeys(arguments.show_pin))
 
     misses = []
     results = []
     for corner, reference, model in arguments.corner:
         results.append(compare_corner(corner, reference, model, arguments.arc_tolerance,
-                                      arguments.capacitance_tolerance, misses))
+                                      arguments.capacitance_tolerance, misses, shown_pins))
 
-    for line in misses[:MISS_LINES]:
+    for line, _ in misses[:MISS_LINES]:
         print(f"models: {line}")
     if len(misses) > MISS_LINES:
         print(f"models: {len(misses) - MISS_LINES} more misses not shown")
@@ -448,6 +553,10 @@ def main():
             largest_capacitance = (capacitance, f"{corner}, {capacitance_where}")
     print(f"largest arc difference {largest_arc[0] * 1000:+.1f} ps: {largest_arc[1]}")
     print(f"largest capacitance difference {largest_capacitance[0]:+.2f}%: {largest_capacitance[1]}")
+
+    print_interfaces(misses, results)
+    for pin in shown_pins:
+        print_pin(pin, arguments.corner, results)
 
     corners = ", ".join(corner for corner, _, _ in arguments.corner)
     if misses:
