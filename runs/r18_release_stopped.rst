@@ -34,7 +34,6 @@ the own checks and bundle timing that followed:
    PASS  rebuilt      4 of 4 items passed, 2 s
    PASS  record       19 of 19 items passed, 0 s
    PASS  drc          3 of 3 items passed, 5574 s
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    SIGNOFF PASS ceq: 30 passed; not applicable: lock, frozen, levels, faults
    UTILIZATION PASS: 55.96% of the core, target 56% within 1
    READ LATENCY PASS: address register at clock 0, 8 bank and lane operands at clock 4
@@ -59,7 +58,8 @@ with the release bars was run alone in the working tree (run r21), which
 needs one sign-off instead of four.
 
 The clone stood outside the project's workspace, where the sign-off finds no
-locked copy to compare, so release 1.0's lock check was not applicable. Its
+locked copy to compare, so release 1.0's lock check was not applicable (its
+line, which names the lock's folder, is left out of the excerpt above). Its
 locked files are those of the working tree, where ``signoff lock`` passes.
 
 4 Not checked
