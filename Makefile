@@ -26,6 +26,8 @@ include proofs.mk
 include doc.mk
 include tools/eco.mk
 include tools/port_eco.mk
+include v22.mk
+include tools/v22.mk
 include tools/unit.mk
 include tools/units.mk
 include tools/units_equiv.mk
@@ -74,28 +76,34 @@ ci:
 # sign-off's report. SIGNOFF_FLAGS may add --release or --record, and RUN
 # names the run in the bundles' manifests.
 #
-# One sign-off runs at a time, each on 8 cores. Release 2.1, the current
-# release, is signed off first, then release 2.0, then release 1.0 and its
-# metal-only changes 1.1 and 1.2. Each release's own checks and bundle timing
+# One sign-off runs at a time, each on 8 cores. Release 2.2, the current
+# release, is signed off first, then releases 2.1 and 2.0, then release 1.0
+# and its metal-only changes 1.1 and 1.2. Each release's own checks and bundle timing
 # run beside the next release's sign-off, and the bundles are built ahead, so
 # the sign-offs follow each other without a gap. A failed sign-off or check does not stop the
 # others; the target fails at the end.
-signoff: gds eco eco-1.2 v2-gds v21-gds
+signoff: gds eco eco-1.2 v2-gds v21-gds v22-gds
 	@mkdir -p $(SIGNOFF_OUT)
 	$(MAKE) --no-print-directory -k -j 3 signoff-releases RUN=$(RUN)
+	test "$$(cat $(SIGNOFF_OUT)/ceq_v22.status)" = 0
 	test "$$(cat $(SIGNOFF_OUT)/ceq_v21.status)" = 0
 	test "$$(cat $(SIGNOFF_OUT)/ceq_v2.status)" = 0
 	test "$$(cat $(SIGNOFF_OUT)/ceq.status)" = 0
 	test "$$(cat $(SIGNOFF_OUT)/ceq_eco.status)" = 0
 	test "$$(cat $(SIGNOFF_OUT)/ceq_eco2.status)" = 0
 
-.PHONY: signoff-releases signoff-2.1 signoff-2.0 signoff-1.0 signoff-1.1 signoff-1.2 \
-        signoff-checks-2.1 signoff-checks-2.0 signoff-checks-1.0 signoff-checks-1.1 signoff-checks-1.2 \
-        signoff-bundle-2.1 signoff-bundle-2.0 signoff-bundle-1.0 signoff-bundle-1.1 signoff-bundle-1.2
+.PHONY: signoff-releases signoff-2.2 signoff-2.1 signoff-2.0 signoff-1.0 signoff-1.1 signoff-1.2 \
+        signoff-checks-2.2 signoff-checks-2.1 signoff-checks-2.0 signoff-checks-1.0 signoff-checks-1.1 \
+        signoff-checks-1.2 signoff-bundle-2.2 signoff-bundle-2.1 signoff-bundle-2.0 signoff-bundle-1.0 \
+        signoff-bundle-1.1 signoff-bundle-1.2
 
-signoff-releases: signoff-checks-2.1 signoff-checks-2.0 signoff-checks-1.0 signoff-checks-1.1 signoff-checks-1.2
+signoff-releases: signoff-checks-2.2 signoff-checks-2.1 signoff-checks-2.0 signoff-checks-1.0 signoff-checks-1.1 \
+  signoff-checks-1.2
 
 # Each bundle is built by a serial make of its own
+signoff-bundle-2.2:
+	$(MAKE) --no-print-directory -j1 handoff-2.2 RUN=$(RUN)
+
 signoff-bundle-2.1:
 	$(MAKE) --no-print-directory -j1 handoff-2.1 RUN=$(RUN)
 
@@ -113,7 +121,12 @@ signoff-bundle-1.2:
 
 # The sign-offs, in sequence; a failed one is written to its status file and
 # the next one still runs. The sign-off gets none of this make's job slots.
-signoff-2.1: signoff-bundle-2.1
+signoff-2.2: signoff-bundle-2.2
+	MAKEFLAGS= signoff run signoff/ceq_v22.toml -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/ceq_v22 > $(SIGNOFF_OUT)/ceq_v22.log 2>&1; \
+	  echo $$? > $(SIGNOFF_OUT)/ceq_v22.status
+	tail -3 $(SIGNOFF_OUT)/ceq_v22.log
+
+signoff-2.1: signoff-bundle-2.1 signoff-2.2
 	MAKEFLAGS= signoff run signoff/ceq_v21.toml -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/ceq_v21 > $(SIGNOFF_OUT)/ceq_v21.log 2>&1; \
 	  echo $$? > $(SIGNOFF_OUT)/ceq_v21.status
 	tail -3 $(SIGNOFF_OUT)/ceq_v21.log
@@ -140,6 +153,10 @@ signoff-1.2: signoff-bundle-1.2 signoff-1.1
 
 # Each release's own checks and bundle timing, after its sign-off, by a
 # serial make of their own
+signoff-checks-2.2: signoff-2.2
+	$(MAKE) --no-print-directory -j1 v22-release-checks
+	$(MAKE) --no-print-directory -j1 handoff-2.2-check
+
 signoff-checks-2.1: signoff-2.1
 	$(MAKE) --no-print-directory -j1 v21-release-checks
 	$(MAKE) --no-print-directory -j1 handoff-2.1-check

@@ -125,18 +125,12 @@ v21-signoff: v21-gds
 # Hand-off bundle
 # ------------------------------------------------------------------------------
 
-# Release 2.1 is the newest release, so make handoff builds its bundle, and
-# release 2.0's keeps its target by name. It is a drop-in for release 2.0.
+# Release 2.1's bundle keeps its target by name. It is a drop-in for release
+# 2.0.
 HANDOFF_2_1 := HANDOFF=build/handoff-2.1 HANDOFF_RESULTS=$(V21_BUILD)/orfs/results/ihp-sg13g2/ceq/base \
   HANDOFF_DESIGN=$(V21_DESIGN) HANDOFF_VIEWS=views/2.1 HANDOFF_SIGNOFF=$(SIGNOFF_OUT)/ceq_v21
 
-.PHONY: handoff handoff-check handoff-views handoff-2.1 handoff-2.1-check handoff-2.1-views
-
-handoff: handoff-2.1
-
-handoff-check: handoff-2.1-check
-
-handoff-views: handoff-2.1-views
+.PHONY: handoff-2.1 handoff-2.1-check handoff-2.1-views
 
 handoff-2.1: v21-gds
 	$(MAKE) --no-print-directory handoff-bundle $(HANDOFF_2_1) HANDOFF_RUN=$(RUN)

@@ -261,6 +261,49 @@ L3     "Buffers that no limit needs" included the     minor     Spare cells, por
                                                                                                                 (run r26)
 =====  =============================================  ========  ==============================================  =====================================
 
+The plan of release 2.2, release 2.1 changed on its routed database for
+release 2.0's port timing, was read against the requirements, the
+specification's clock, timing and release 2.1 sections, runs r25, r26, r28
+and r29, the integration notes, the port-cell trial script and the drop-in
+checks. The committed timing models of releases 2.0 and 2.1 were compared pin
+by pin with the model check. Nothing was built, placed or timed for the
+review. Its findings are listed below.
+
+=====  =============================================  ========  ==============================================  =====================================
+Id     Failing case                                   Severity  Fix                                             Covered by
+=====  =============================================  ========  ==============================================  =====================================
+M1     A port register moved to release 2.0's     serious   Places first, then each moved register on a     run r30: the first try moved every
+       place stays on its old leaf, so its clock                leaf of its own clock source near its new       interface cell with the tree cells
+       wire grows by the distance moved (about 0.18             place, the tree cells that serve mostly moved   following, and still moved the
+       ns at the slow corner for 1 mm) and loads a              sinks at their middle, then cells, arrivals     ``pclk`` mean by +325 ps and lost
+       leaf that serves other sinks                             and hold. The release moves only the port       0.86 ns of setup; the per-step table
+                                                                cells and edge diodes, so no register leaves    of the release
+                                                                its leaf.
+M2     A register accepted within 50 ps leaves        serious   Each port register's arrival is aimed at        ``check-register-arrivals`` and
+       nothing of the 50 ps arc tolerance for the               release 2.0's own register arrival from the     ``check-models`` after the arrivals
+       port cell and its wire                                   extracted arrivals, within 15 ps, and timed     step (run r30)
+                                                                for each connection tried
+M3     The APB arcs end at the response and           serious   The interface list holds the unregistered       ``flow/v22/interface_2.0.tcl`` with
+       buffer-delay gates' enables, which no step               decode and the gates whose enable comes from a  its generator; the frozen and
+       moved; a gated register moved outside its                port, and the APB register file as one          equivalence checks of the sign-off
+       gate's subtree changes its clock                         cluster. A register is reconnected only to a    (run r30)
+                                                                leaf of its own clock source, the same gate
+                                                                and polarity.
+M4     No step reaches the clock pins: ``clk``'s      moderate  Every ``pclk`` register is in the arrival       ``check-models`` clock and reset rows
+       capacitance is 16% below release 2.0's, and              step. Release 2.0's first tree cell ahead of    and ``check-arrivals`` (run r30)
+       ``pclk``'s minimum period follows every                  ``clk``'s delay chain was not taken, since its
+       ``pclk`` register                                        delay moves the mean ``clk`` arrival out of its
+                                                                window at one corner. The clock and reset pins
+                                                                are listed as an interface of their own.
+M5     22 of release 2.0's port cells are delay       moderate  Every port cell takes release 2.0's master in   ``check-models`` rows of ``chp``,
+       cells; without them ``pe_data[11]`` misses               the cells step, and hold is repaired last in    ``pe`` and ``smp``; the sign-off's
+       by -881 ps                                               both modes with the port cells held             hold in ``func`` and ``shift`` (run
+                                                                                                                r30)
+M6     Traced without case analysis, ``scan_en``      moderate  The interface is traced in mode ``func`` with   ``scripts/interface_logic.tcl`` and
+       reaches every scan flip-flop, and each                   ``scan_en`` and ``scan_mode`` at 0, and scan     ``scripts/interface_pairs.py``; the
+       chain's ends are internal registers                      chain ends and scan port cells are left out.    committed list (run r30)
+=====  =============================================  ========  ==============================================  =====================================
+
 3 Weaknesses of the checks
 ==========================
 

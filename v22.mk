@@ -1,0 +1,191 @@
+# ==============================================================================
+# v22.mk
+# Release 2.2's change, checks and bundle by name
+# ==============================================================================
+
+# Release 2.2 is release 2.1's routed database with its interface logic
+# changed to release 2.0's places, cells and clock arrivals. Its RTL and
+# netlist logic are release 2.1's.
+V22_BUILD ?= build/v22
+
+.PHONY: v22-places v22-clocks v22-cells v22-arrivals v22-hold
+
+v22-places: v21-gds
+	$(MAKE) --no-print-directory $(V22_BUILD)/steps/places.odb
+
+v22-clocks: v22-places
+	$(MAKE) --no-print-directory $(V22_BUILD)/steps/clocks.odb
+
+v22-cells: v22-clocks
+	$(MAKE) --no-print-directory $(V22_BUILD)/steps/cells.odb
+
+# ------------------------------------------------------------------------------
+# Drop-in checks of one step
+# ------------------------------------------------------------------------------
+
+# make v22-judge STEP=places builds the step's parasitics and timing models,
+# signs off its slack, and holds it to release 2.0's arrivals and models.
+# Every check runs, and the target fails at the end if any failed.
+STEP ?= places
+
+V22_JUDGE := $(V22_BUILD)/judge/$(STEP)
+
+V22_JUDGE_BUNDLE := HANDOFF=$(V22_JUDGE)/bundle HANDOFF_DATABASE=$(V22_BUILD)/steps/$(STEP).odb \
+  HANDOFF_DEF=$(V22_JUDGE)/layout/final.def HANDOFF_DESIGN=designs/ceq_v21.json \
+  HANDOFF_SIGNOFF=$(SIGNOFF_OUT)/v22-$(STEP) HANDOFF_RUN=step
+
+.PHONY: v22-judge
+
+v22-judge:
+	rm -rf $(V22_JUDGE)
+	mkdir -p $(V22_JUDGE)/layout
+	ln -s $(CURDIR)/$(V22_BUILD)/steps/$(STEP).def $(V22_JUDGE)/layout/final.def
+	ln -s $(CURDIR)/$(V21_BUILD)/synth $(V22_JUDGE)/layout/synth
+	ln -s $(CURDIR)/$(V21_BUILD)/final.gds $(V22_JUDGE)/layout/final.gds
+	python3 scripts/port_distance.py $(V22_BUILD)/steps/$(STEP).def --show pe_last pe_valid
+	status=0; \
+	MAKEFLAGS= signoff run signoff/ceq_v21.toml -D layout=$(V22_JUDGE)/layout -D design_file=$(V21_DESIGN) \
+	  --only parasitics,slack -j 4 --out $(SIGNOFF_OUT)/v22-$(STEP) > $(V22_JUDGE)/signoff.log 2>&1 || status=1; \
+	grep "PASS\|FAIL\|figures:" $(V22_JUDGE)/signoff.log | tail -4; \
+	$(MAKE) --no-print-directory -j3 $(V22_JUDGE_BUNDLE) \
+	  $(foreach corner,slow typical fast,$(V22_JUDGE)/bundle/lib/ceq_$(corner).lib) > $(V22_JUDGE)/bundle.log 2>&1 \
+	  || { tail -5 $(V22_JUDGE)/bundle.log; status=1; }; \
+	$(MAKE) --no-print-directory -k -j3 $(V22_JUDGE_BUNDLE) handoff-check-model-slow handoff-check-model-typical \
+	  handoff-check-model-fast || status=1; \
+	$(MAKE) --no-print-directory -f checks/checks.mk check-arrivals check-models -k CHECK_DESIGN=$(V21_DESIGN) \
+	  DROPIN_DATABASE=$(V22_BUILD)/steps/$(STEP).odb DROPIN_LIB_DIR=$(V22_JUDGE)/bundle/lib \
+	  DROPIN_SPEF_DIR=$(V22_JUDGE)/bundle/spef DROPIN_BUILD=$(V22_JUDGE)/dropin || status=1; \
+	$(MAKE) --no-print-directory $(V22_REGISTERS); \
+	$(MAKE) --no-print-directory -f checks/checks.mk check-register-arrivals DROPIN_REGISTERS=$(V22_REGISTERS) \
+	  DROPIN_BUILD=$(V22_JUDGE)/dropin || status=1; \
+	exit $$status
+
+# ------------------------------------------------------------------------------
+# Arrivals that the arrivals step starts from
+# ------------------------------------------------------------------------------
+
+# Every register's clock arrival at the slow and fast corners on the cells
+# step, from its extracted parasitics, and on release 2.0's routed design
+V22_PLAN := $(V22_BUILD)/plan
+
+V22_PLAN_BUNDLE := HANDOFF=$(V22_PLAN)/bundle HANDOFF_DATABASE=$(V22_BUILD)/steps/cells.odb \
+  HANDOFF_DEF=$(V22_BUILD)/steps/cells.def HANDOFF_DESIGN=designs/ceq_v21.json
+
+$(V22_PLAN)/arrivals.tsv: $(V22_BUILD)/steps/cells.odb
+	rm -rf $(V22_PLAN)
+	mkdir -p $(V22_PLAN)
+	$(MAKE) --no-print-directory -j2 $(V22_PLAN_BUNDLE) $(V22_PLAN)/bundle/spef/ceq_slow.spef $(V22_PLAN)/bundle/spef/ceq_fast.spef
+	$(MAKE) --no-print-directory -f checks/checks.mk check-arrivals CHECK_DESIGN=$(V21_DESIGN) \
+	  DROPIN_DATABASE=$(V22_BUILD)/steps/cells.odb DROPIN_SPEF_DIR=$(V22_PLAN)/bundle/spef DROPIN_BUILD=$(V22_PLAN) \
+	  || true
+	test -s $(V22_PLAN)/arrivals/slow.tsv
+	cp $(V22_PLAN)/arrivals/slow.tsv $(V22_PLAN)/measured_slow.tsv
+	cp $(V22_PLAN)/arrivals/fast.tsv $(V22_PLAN)/measured_fast.tsv
+	$(MAKE) --no-print-directory -j2 $(HANDOFF_2_0) build/handoff-2.0/db/ceq.odb build/handoff-2.0/spef/ceq_slow.spef \
+	  build/handoff-2.0/spef/ceq_fast.spef
+	$(MAKE) --no-print-directory -f checks/checks.mk reference-arrivals-2.0
+	cp build/reference-arrivals-2.0/slow.tsv $(V22_PLAN)/reference_slow.tsv
+	cp build/reference-arrivals-2.0/fast.tsv $(V22_PLAN)/reference_fast.tsv
+	cat $(V22_PLAN)/measured_slow.tsv > $@
+
+# Hold is repaired on the extracted parasitics of the step before, since at
+# the macros' data pins the placement estimate was 67 ps kinder than the
+# extraction (run r30, second try)
+$(V22_BUILD)/extract/%/spef.sha: $(V22_BUILD)/steps/%.odb
+	rm -rf $(V22_BUILD)/extract/$*
+	$(MAKE) --no-print-directory -j2 HANDOFF=$(V22_BUILD)/extract/$* HANDOFF_DEF=$(V22_BUILD)/steps/$*.def \
+	  HANDOFF_DESIGN=$(V21_DESIGN) $(V22_BUILD)/extract/$*/spef/ceq_slow.spef $(V22_BUILD)/extract/$*/spef/ceq_fast.spef
+	sha256sum $(V22_BUILD)/extract/$*/spef/ceq_slow.spef $(V22_BUILD)/extract/$*/spef/ceq_fast.spef > $@
+
+.PHONY: v22-arrivals v22-hold v22-shift
+
+v22-arrivals: v22-cells
+	$(MAKE) --no-print-directory $(V22_BUILD)/steps/arrivals.odb
+
+v22-hold: v22-arrivals
+	$(MAKE) --no-print-directory $(V22_BUILD)/steps/hold.odb
+
+v22-shift: v22-hold
+	$(MAKE) --no-print-directory $(V22_BUILD)/steps/shift.odb
+
+# ------------------------------------------------------------------------------
+# Layout and picture
+# ------------------------------------------------------------------------------
+
+.PHONY: v22-gds
+
+v22-gds: v22-shift
+	$(MAKE) --no-print-directory $(V22_BUILD)/final.def $(V22_BUILD)/ceq_routed.png
+
+$(V22_BUILD)/ceq_routed.png: $(V22_BUILD)/final.def flow/picture.tcl
+	PICTURE_MACROS=$(V21_BUILD)/macros PICTURE_DEF=$(V22_BUILD)/final.def PICTURE_IMAGE=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -exit flow/picture.tcl > $(V22_BUILD)/picture_routed.log 2>&1
+	convert $@ -colors 32 $@
+
+# ------------------------------------------------------------------------------
+# Hand-off bundle
+# ------------------------------------------------------------------------------
+
+# Release 2.2 is the newest release, so make handoff builds its bundle, and
+# the earlier releases keep their targets by name. It is a drop-in for
+# releases 2.0 and 2.1.
+HANDOFF_2_2 := HANDOFF=build/handoff-2.2 HANDOFF_RESULTS=$(V22_BUILD)/orfs/results/ihp-sg13g2/ceq/v22 \
+  HANDOFF_DESIGN=$(V21_DESIGN) HANDOFF_VIEWS=views/2.2 HANDOFF_SIGNOFF=$(SIGNOFF_OUT)/ceq_v22
+
+.PHONY: handoff handoff-check handoff-views handoff-2.2 handoff-2.2-check handoff-2.2-views
+
+handoff: handoff-2.2
+
+handoff-check: handoff-2.2-check
+
+handoff-views: handoff-2.2-views
+
+handoff-2.2: v22-gds
+	$(MAKE) --no-print-directory handoff-bundle $(HANDOFF_2_2) HANDOFF_RUN=$(RUN)
+
+handoff-2.2-check:
+	$(MAKE) --no-print-directory handoff-bundle-check $(HANDOFF_2_2)
+
+handoff-2.2-views:
+	$(MAKE) --no-print-directory handoff-bundle-views $(HANDOFF_2_2)
+
+# ------------------------------------------------------------------------------
+# Own checks of the release
+# ------------------------------------------------------------------------------
+
+# The layout checks of release 2.1 on the changed layout, the clock report,
+# the edge diodes and the views against the layout, then the bundle against
+# release 2.0's views as a drop-in, with each interface register's arrival
+V22_REGISTERS := $(V22_BUILD)/interface_registers.txt
+
+.PHONY: v22-checks v22-release-checks v22-dropin-checks v22-signoff
+
+$(V22_REGISTERS): flow/v22/interface_2.0.tcl
+	@mkdir -p $(@D)
+	awk '$$1 ~ /register$$/ { gsub(/[{}\\]/, "", $$2); print $$2 }' $< > $@
+
+v22-checks: v22-gds
+	$(MAKE) --no-print-directory -f checks/checks.mk check-withdrawn check-read check-scan check-xprop \
+	  FLOW_BUILD=$(V22_BUILD) FLOW_RESULTS=$(V22_BUILD)/orfs/results/ihp-sg13g2/ceq/v22 CHECK_DESIGN=$(V21_DESIGN) \
+	  CHECK_BUILD=build/checks-v22
+
+v22-release-checks: v22-checks
+	$(MAKE) --no-print-directory -f checks/checks.mk check-clocks check-diodes check-views \
+	  FLOW_BUILD=$(V22_BUILD) FLOW_RESULTS=$(V22_BUILD)/orfs/results/ihp-sg13g2/ceq/v22 CHECK_DESIGN=$(V21_DESIGN) \
+	  CHECK_BUILD=build/checks-v22 VIEWS_BUNDLE=build/handoff-2.2 VIEWS_RTL=$(V21_BUILD)/rtl/ceq.sv \
+	  CLOCK_SPEF_DIR=build/handoff-2.2/spef
+	$(MAKE) --no-print-directory v22-dropin-checks
+
+# Every check runs, and the target fails at the end if any failed
+v22-dropin-checks: $(V22_REGISTERS)
+	status=0; \
+	$(MAKE) --no-print-directory -k -f checks/checks.mk check-abstract check-arrivals check-models \
+	  CHECK_DESIGN=$(V21_DESIGN) DROPIN_BUNDLE=build/handoff-2.2 DROPIN_VIEWS=views/2.0 \
+	  DROPIN_BUILD=build/checks-v22/dropin || status=1; \
+	$(MAKE) --no-print-directory -f checks/checks.mk check-register-arrivals DROPIN_REGISTERS=$(V22_REGISTERS) \
+	  DROPIN_BUILD=build/checks-v22/dropin || status=1; \
+	exit $$status
+
+v22-signoff: v22-gds
+	signoff run signoff/ceq_v22.toml -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/ceq_v22
+	$(MAKE) --no-print-directory v22-release-checks
