@@ -189,3 +189,15 @@ v22-dropin-checks: $(V22_REGISTERS)
 v22-signoff: v22-gds
 	signoff run signoff/ceq_v22.toml -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/ceq_v22
 	$(MAKE) --no-print-directory v22-release-checks
+
+# ------------------------------------------------------------------------------
+# Early sign-off
+# ------------------------------------------------------------------------------
+
+# Release 2.2 places nothing anew, so its constraints and taps are judged on
+# release 2.1's placed design, which its change starts from after routing
+.PHONY: v22-early
+
+v22-early: $(V21_BUILD)/rtl/patched
+	$(MAKE) --no-print-directory $(V21_FLOW) $(V21_BUILD)/placed.def
+	signoff run signoff/ceq_v22.toml -j 8 --early $(V21_BUILD)/placed.def --out build/signoff/v22-early

@@ -45,6 +45,8 @@ STEPS = [
     ("flow_v21", "make v21-ci-flow"),
     ("placement_v21", "make v21-place"),
     ("early_v21", "make v21-early"),
+    ("function_v22", "make v21-rtl && signoff run signoff/ceq_v22.toml --only lock,design,bench --out build/signoff/ci-function-v22"),
+    ("early_v22", "make v22-early"),
 ]
 
 VERDICTS_PASSED = ("SIGNOFF PASS", "SIGNOFF PARTIAL", "SIGNOFF OPEN")
