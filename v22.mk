@@ -30,7 +30,7 @@ STEP ?= places
 
 V22_JUDGE := $(V22_BUILD)/judge/$(STEP)
 
-V22_JUDGE_BUNDLE := HANDOFF=$(V22_JUDGE)/bundle HANDOFF_DATABASE=$(V22_BUILD)/steps/$(STEP).odb \
+V22_JUDGE_BUNDLE := HANDOFF=$(V22_JUDGE)/bundle HANDOFF_DATABASE=$(V22_JUDGE)/layout/step.odb \
   HANDOFF_DEF=$(V22_JUDGE)/layout/final.def HANDOFF_DESIGN=designs/ceq_v21.json \
   HANDOFF_SIGNOFF=$(SIGNOFF_OUT)/v22-$(STEP) HANDOFF_RUN=step
 
@@ -39,7 +39,8 @@ V22_JUDGE_BUNDLE := HANDOFF=$(V22_JUDGE)/bundle HANDOFF_DATABASE=$(V22_BUILD)/st
 v22-judge:
 	rm -rf $(V22_JUDGE)
 	mkdir -p $(V22_JUDGE)/layout
-	ln -s $(CURDIR)/$(V22_BUILD)/steps/$(STEP).def $(V22_JUDGE)/layout/final.def
+	cp $(V22_BUILD)/steps/$(STEP).def $(V22_JUDGE)/layout/final.def
+	cp $(V22_BUILD)/steps/$(STEP).odb $(V22_JUDGE)/layout/step.odb
 	ln -s $(CURDIR)/$(V21_BUILD)/synth $(V22_JUDGE)/layout/synth
 	ln -s $(CURDIR)/$(V21_BUILD)/final.gds $(V22_JUDGE)/layout/final.gds
 	python3 scripts/port_distance.py $(V22_BUILD)/steps/$(STEP).def --show pe_last pe_valid
@@ -52,20 +53,32 @@ v22-judge:
 	  || { tail -5 $(V22_JUDGE)/bundle.log; status=1; }; \
 	$(MAKE) --no-print-directory -k -j3 $(V22_JUDGE_BUNDLE) handoff-check-model-slow handoff-check-model-typical \
 	  handoff-check-model-fast || status=1; \
-	$(MAKE) --no-print-directory -f checks/checks.mk check-arrivals check-models -k CHECK_DESIGN=$(V21_DESIGN) \
-	  DROPIN_DATABASE=$(V22_BUILD)/steps/$(STEP).odb DROPIN_LIB_DIR=$(V22_JUDGE)/bundle/lib \
-	  DROPIN_SPEF_DIR=$(V22_JUDGE)/bundle/spef DROPIN_BUILD=$(V22_JUDGE)/dropin || status=1; \
+	$(MAKE) --no-print-directory -f checks/checks.mk check-arrivals CHECK_DESIGN=$(V21_DESIGN) \
+	  DROPIN_DATABASE=$(V22_JUDGE)/layout/step.odb DROPIN_SPEF_DIR=$(V22_JUDGE)/bundle/spef \
+	  DROPIN_BUILD=$(V22_JUDGE)/dropin > $(V22_JUDGE)/arrivals.txt 2>&1 || status=1; \
+	$(MAKE) --no-print-directory -f checks/checks.mk check-models CHECK_DESIGN=$(V21_DESIGN) \
+	  DROPIN_LIB_DIR=$(V22_JUDGE)/bundle/lib > $(V22_JUDGE)/models.txt 2>&1 || status=1; \
 	$(MAKE) --no-print-directory $(V22_REGISTERS); \
 	$(MAKE) --no-print-directory -f checks/checks.mk check-register-arrivals DROPIN_REGISTERS=$(V22_REGISTERS) \
-	  DROPIN_BUILD=$(V22_JUDGE)/dropin || status=1; \
+	  DROPIN_BUILD=$(V22_JUDGE)/dropin > $(V22_JUDGE)/registers.txt 2>&1 || status=1; \
+	tail -1 $(V22_JUDGE)/arrivals.txt $(V22_JUDGE)/models.txt $(V22_JUDGE)/registers.txt; \
 	exit $$status
+
+# The table of every step's figures, from the judged steps and the change's
+# logs
+.PHONY: v22-steps-table
+
+v22-steps-table:
+	python3 scripts/v22_steps.py --build $(V22_BUILD) --signoff $(SIGNOFF_OUT) $(V22_STEPS)
 
 # ------------------------------------------------------------------------------
 # Arrivals that the arrivals step starts from
 # ------------------------------------------------------------------------------
 
 # Every register's clock arrival at the slow and fast corners on the cells
-# step, from its extracted parasitics, and on release 2.0's routed design
+# step, from its extracted parasitics, and on release 2.0's routed design.
+# arrivals.tsv holds both slow files, so that the arrivals step is made
+# again when either changes.
 V22_PLAN := $(V22_BUILD)/plan
 
 V22_PLAN_BUNDLE := HANDOFF=$(V22_PLAN)/bundle HANDOFF_DATABASE=$(V22_BUILD)/steps/cells.odb \
@@ -81,12 +94,13 @@ $(V22_PLAN)/arrivals.tsv: $(V22_BUILD)/steps/cells.odb
 	test -s $(V22_PLAN)/arrivals/slow.tsv
 	cp $(V22_PLAN)/arrivals/slow.tsv $(V22_PLAN)/measured_slow.tsv
 	cp $(V22_PLAN)/arrivals/fast.tsv $(V22_PLAN)/measured_fast.tsv
-	$(MAKE) --no-print-directory -j2 $(HANDOFF_2_0) build/handoff-2.0/db/ceq.odb build/handoff-2.0/spef/ceq_slow.spef \
-	  build/handoff-2.0/spef/ceq_fast.spef
+	$(MAKE) --no-print-directory -j2 $(HANDOFF_2_0) HANDOFF_DATABASE=$(V2_BUILD)/orfs/results/ihp-sg13g2/ceq/base/6_final.odb \
+	  HANDOFF_DEF=$(V2_BUILD)/orfs/results/ihp-sg13g2/ceq/base/6_final.def \
+	  build/handoff-2.0/db/ceq.odb build/handoff-2.0/spef/ceq_slow.spef build/handoff-2.0/spef/ceq_fast.spef
 	$(MAKE) --no-print-directory -f checks/checks.mk reference-arrivals-2.0
 	cp build/reference-arrivals-2.0/slow.tsv $(V22_PLAN)/reference_slow.tsv
 	cp build/reference-arrivals-2.0/fast.tsv $(V22_PLAN)/reference_fast.tsv
-	cat $(V22_PLAN)/measured_slow.tsv > $@
+	cat $(V22_PLAN)/measured_slow.tsv $(V22_PLAN)/reference_slow.tsv > $@
 
 # Hold is repaired on the extracted parasitics of the step before, since at
 # the macros' data pins the placement estimate was 67 ps kinder than the
