@@ -61,7 +61,7 @@ v22-judge:
 	$(MAKE) --no-print-directory $(V22_REGISTERS); \
 	$(MAKE) --no-print-directory -f checks/checks.mk check-register-arrivals DROPIN_REGISTERS=$(V22_REGISTERS) \
 	  DROPIN_BUILD=$(V22_JUDGE)/dropin > $(V22_JUDGE)/registers.txt 2>&1 || status=1; \
-	tail -1 $(V22_JUDGE)/arrivals.txt $(V22_JUDGE)/models.txt $(V22_JUDGE)/registers.txt; \
+	tail -n 1 $(V22_JUDGE)/arrivals.txt $(V22_JUDGE)/models.txt $(V22_JUDGE)/registers.txt; \
 	exit $$status
 
 # The table of every step's figures, from the judged steps and the change's

@@ -105,17 +105,30 @@ for name, item in sorted(items.items()):
         if len(counterparts) != 1:
             sys.exit(f"interface_pairs: release 2.0 has {len(counterparts)} cells on port {next(iter(ports))}")
         pair(name, counterparts[0], "port")
-    elif kind == "edge_diode":
-        if any(port.startswith("scan_in") for port in item["ports"]):
-            left[name] = "scan chain end of release 2.1, left in place"
-            continue
-        if name not in places:
-            sys.exit(f"interface_pairs: release 2.0 has no {name}")
-        pair(name, name, "name")
     elif kind.endswith("register"):
         if name not in places or not re.match(r"sg13g2_(s?df|dl[hl])", places[name][0]):
             sys.exit(f"interface_pairs: release 2.0 has no register {name}")
         pair(name, name, "name")
+
+# An edge diode goes with its port's cell, so that it stays beside the gate
+# that it protects, and stays where it is when that cell stays
+port_cell_of = {}
+for name, item in items.items():
+    if item["kind"] == "port_cell":
+        for port in item["ports"]:
+            port_cell_of[port] = name
+for name, item in sorted(items.items()):
+    if item["kind"] != "edge_diode":
+        continue
+    cells = {port_cell_of.get(port) for port in item["ports"]}
+    if len(cells) != 1 or None in cells:
+        sys.exit(f"interface_pairs: edge diode {name} is not beside one port cell")
+    cell = cells.pop()
+    if cell in pairs:
+        counterpart, master, x, y, orientation, _ = pairs[cell]
+        pairs[name] = ("-", "-", x, y, "-", "with its port cell")
+    else:
+        left[name] = "beside its port cell, which stays"
 
 # A gate is the same gate when it clocks the same registers. Synthesis
 # numbers its own gates afresh, so a name alone may point at another gate.

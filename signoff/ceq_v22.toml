@@ -41,10 +41,10 @@ reason = "release 2.2 moves release 2.1's port cells and edge diodes to release 
 
 # The change's own count on release 2.1's routed database (run r30). The
 # repair after the moves and the hold repair add buffers and delay cells,
-# and the arrivals step adds a cell ahead of four port registers' clock pins.
+# and the arrivals step adds a cell ahead of nine port registers' clock pins.
 [[goal]]
 figure = "cells_added"
-max    = 26
+max    = 33
 
 # Nothing is taken out
 [[goal]]
@@ -61,13 +61,13 @@ max    = 47
 # port cells stay.
 [[goal]]
 figure = "cells_moved"
-max    = 195
+max    = 194
 
 # The nets of every moved, resized or added cell and of each clock pin
 # that changed its leaf
 [[goal]]
 figure = "nets_rerouted"
-max    = 491
+max    = 499
 
 # ------------------------------------------------------------------------------
 # Aims of the release

@@ -176,7 +176,46 @@ if {$step eq "places"} {
     incr moved
   }
   puts [format "eco: places: %d interface cells at release 2.0's places, moved %.0f um in all" $moved $distance_moved]
+}
 
+# Each moved edge diode abuts its port cell, east or west, so that it stays
+# within the diode check's 10 um after legalization, which moved two of them
+# further away when they started on the cell's own place
+proc diode_cell {diode} {
+  foreach iterm [[[$diode findITerm A] getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {![string match edge_diode_* [$inst getName]] && [$iterm isInputSignal]} {
+      return $inst
+    }
+  }
+  error "eco: $diode reaches no port cell"
+}
+
+proc abut_diodes {side} {
+  global interface_cells placed_kinds dbu
+  set far 0
+  foreach {kind name master counterpart reference_master x y orientation ports how} $interface_cells {
+    if {$kind ne "edge_diode" || $kind ni $placed_kinds} {
+      continue
+    }
+    set diode [find_inst $name]
+    set cell  [diode_cell $diode]
+    lassign [$cell getLocation] cell_x cell_y
+    lassign [$diode getLocation] diode_x diode_y
+    if {$side ne "start" && abs($diode_x - $cell_x) + abs($diode_y - $cell_y) <= 8 * $dbu} {
+      continue
+    }
+    set offset [expr {$side eq "west" ? -[[$diode getMaster] getWidth] : [[$cell getMaster] getWidth]}]
+    $diode setOrient [$cell getOrient]
+    $diode setLocation [expr {$cell_x + $offset}] $cell_y
+    $diode setPlacementStatus PLACED
+    incr far
+  }
+  return $far
+}
+
+if {$step eq "places"} {
+  abut_diodes start
 }
 
 # ------------------------------------------------------------------------------
@@ -368,6 +407,16 @@ if {$step in {arrivals hold shift}} {
 # ------------------------------------------------------------------------------
 
 detailed_placement
+if {$step eq "places"} {
+  foreach side {west east} {
+    set far [abut_diodes $side]
+    puts "eco: places: $far edge diodes more than 8 um from their port cell, set $side of it again"
+    if {!$far} {
+      break
+    }
+    detailed_placement
+  }
+}
 check_placement -verbose
 
 set displaced 0

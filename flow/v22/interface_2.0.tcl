@@ -274,126 +274,120 @@ set interface_cells {
   gate {clockgate$_5} sg13g2_slgcp_1 {clockgate$_7} sg13g2_slgcp_1 986.880 525.420 MX {pe_valid} {3 of 4 gated registers}
   gate {clockgate$_6} sg13g2_slgcp_1 {clockgate$_5} sg13g2_slgcp_1 493.440 994.140 MX {pe_valid} {3 of 4 gated registers}
   gate {clockgate$_7} sg13g2_slgcp_1 {clockgate$_6} sg13g2_slgcp_1 613.920 797.580 MX {pe_valid} {2 of 4 gated registers}
-  edge_diode {edge_diode_apb_paddr_0_0} sg13g2_antennanp {edge_diode_apb_paddr_0_0} sg13g2_antennanp 1249.440 26.460 MX {apb_paddr[0]} {name}
-  edge_diode {edge_diode_apb_paddr_1_0} sg13g2_antennanp {edge_diode_apb_paddr_1_0} sg13g2_antennanp 1246.080 26.460 MX {apb_paddr[1]} {name}
-  edge_diode {edge_diode_apb_paddr_2_0} sg13g2_antennanp {edge_diode_apb_paddr_2_0} sg13g2_antennanp 1233.600 26.460 MX {apb_paddr[2]} {name}
-  edge_diode {edge_diode_apb_paddr_3_0} sg13g2_antennanp {edge_diode_apb_paddr_3_0} sg13g2_antennanp 1224.960 26.460 MX {apb_paddr[3]} {name}
-  edge_diode {edge_diode_apb_paddr_4_0} sg13g2_antennanp {edge_diode_apb_paddr_4_0} sg13g2_antennanp 1236.960 26.460 MX {apb_paddr[4]} {name}
-  edge_diode {edge_diode_apb_paddr_5_0} sg13g2_antennanp {edge_diode_apb_paddr_5_0} sg13g2_antennanp 1288.320 22.680 R0 {apb_paddr[5]} {name}
-  edge_diode {edge_diode_apb_paddr_6_0} sg13g2_antennanp {edge_diode_apb_paddr_6_0} sg13g2_antennanp 1285.440 26.460 MX {apb_paddr[6]} {name}
-  edge_diode {edge_diode_apb_paddr_7_0} sg13g2_antennanp {edge_diode_apb_paddr_7_0} sg13g2_antennanp 1286.880 22.680 R0 {apb_paddr[7]} {name}
-  edge_diode {edge_diode_apb_penable_0} sg13g2_antennanp {edge_diode_apb_penable_0} sg13g2_antennanp 1235.520 22.680 R0 {apb_penable} {name}
-  edge_diode {edge_diode_apb_psel_0} sg13g2_antennanp {edge_diode_apb_psel_0} sg13g2_antennanp 1359.360 22.680 R0 {apb_psel} {name}
-  edge_diode {edge_diode_apb_pwdata_0_0} sg13g2_antennanp {edge_diode_apb_pwdata_0_0} sg13g2_antennanp 1254.240 26.460 MX {apb_pwdata[0]} {name}
-  edge_diode {edge_diode_apb_pwdata_10_0} sg13g2_antennanp {edge_diode_apb_pwdata_10_0} sg13g2_antennanp 1252.800 26.460 MX {apb_pwdata[10]} {name}
-  edge_diode {edge_diode_apb_pwdata_11_0} sg13g2_antennanp {edge_diode_apb_pwdata_11_0} sg13g2_antennanp 1252.800 34.020 MX {apb_pwdata[11]} {name}
-  edge_diode {edge_diode_apb_pwdata_12_0} sg13g2_antennanp {edge_diode_apb_pwdata_12_0} sg13g2_antennanp 1260.480 34.020 MX {apb_pwdata[12]} {name}
-  edge_diode {edge_diode_apb_pwdata_13_0} sg13g2_antennanp {edge_diode_apb_pwdata_13_0} sg13g2_antennanp 1265.760 34.020 MX {apb_pwdata[13]} {name}
-  edge_diode {edge_diode_apb_pwdata_14_0} sg13g2_antennanp {edge_diode_apb_pwdata_14_0} sg13g2_antennanp 1257.120 30.240 R0 {apb_pwdata[14]} {name}
-  edge_diode {edge_diode_apb_pwdata_15_0} sg13g2_antennanp {edge_diode_apb_pwdata_15_0} sg13g2_antennanp 1257.120 34.020 MX {apb_pwdata[15]} {name}
-  edge_diode {edge_diode_apb_pwdata_16_0} sg13g2_antennanp {edge_diode_apb_pwdata_16_0} sg13g2_antennanp 1249.920 22.680 R0 {apb_pwdata[16]} {name}
-  edge_diode {edge_diode_apb_pwdata_17_0} sg13g2_antennanp {edge_diode_apb_pwdata_17_0} sg13g2_antennanp 1257.600 26.460 MX {apb_pwdata[17]} {name}
-  edge_diode {edge_diode_apb_pwdata_18_0} sg13g2_antennanp {edge_diode_apb_pwdata_18_0} sg13g2_antennanp 1260.960 26.460 MX {apb_pwdata[18]} {name}
-  edge_diode {edge_diode_apb_pwdata_19_0} sg13g2_antennanp {edge_diode_apb_pwdata_19_0} sg13g2_antennanp 1256.160 22.680 R0 {apb_pwdata[19]} {name}
-  edge_diode {edge_diode_apb_pwdata_1_0} sg13g2_antennanp {edge_diode_apb_pwdata_1_0} sg13g2_antennanp 1291.680 22.680 R0 {apb_pwdata[1]} {name}
-  edge_diode {edge_diode_apb_pwdata_20_0} sg13g2_antennanp {edge_diode_apb_pwdata_20_0} sg13g2_antennanp 1262.880 22.680 R0 {apb_pwdata[20]} {name}
-  edge_diode {edge_diode_apb_pwdata_21_0} sg13g2_antennanp {edge_diode_apb_pwdata_21_0} sg13g2_antennanp 1259.520 22.680 R0 {apb_pwdata[21]} {name}
-  edge_diode {edge_diode_apb_pwdata_22_0} sg13g2_antennanp {edge_diode_apb_pwdata_22_0} sg13g2_antennanp 1280.160 22.680 R0 {apb_pwdata[22]} {name}
-  edge_diode {edge_diode_apb_pwdata_23_0} sg13g2_antennanp {edge_diode_apb_pwdata_23_0} sg13g2_antennanp 1266.240 22.680 R0 {apb_pwdata[23]} {name}
-  edge_diode {edge_diode_apb_pwdata_24_0} sg13g2_antennanp {edge_diode_apb_pwdata_24_0} sg13g2_antennanp 1265.760 30.240 R0 {apb_pwdata[24]} {name}
-  edge_diode {edge_diode_apb_pwdata_25_0} sg13g2_antennanp {edge_diode_apb_pwdata_25_0} sg13g2_antennanp 1269.120 30.240 R0 {apb_pwdata[25]} {name}
-  edge_diode {edge_diode_apb_pwdata_26_0} sg13g2_antennanp {edge_diode_apb_pwdata_26_0} sg13g2_antennanp 1269.600 22.680 R0 {apb_pwdata[26]} {name}
-  edge_diode {edge_diode_apb_pwdata_27_0} sg13g2_antennanp {edge_diode_apb_pwdata_27_0} sg13g2_antennanp 1265.280 26.460 MX {apb_pwdata[27]} {name}
-  edge_diode {edge_diode_apb_pwdata_28_0} sg13g2_antennanp {edge_diode_apb_pwdata_28_0} sg13g2_antennanp 1271.040 22.680 R0 {apb_pwdata[28]} {name}
-  edge_diode {edge_diode_apb_pwdata_29_0} sg13g2_antennanp {edge_diode_apb_pwdata_29_0} sg13g2_antennanp 1272.480 22.680 R0 {apb_pwdata[29]} {name}
-  edge_diode {edge_diode_apb_pwdata_2_0} sg13g2_antennanp {edge_diode_apb_pwdata_2_0} sg13g2_antennanp 1297.920 26.460 MX {apb_pwdata[2]} {name}
-  edge_diode {edge_diode_apb_pwdata_30_0} sg13g2_antennanp {edge_diode_apb_pwdata_30_0} sg13g2_antennanp 1273.920 22.680 R0 {apb_pwdata[30]} {name}
-  edge_diode {edge_diode_apb_pwdata_31_0} sg13g2_antennanp {edge_diode_apb_pwdata_31_0} sg13g2_antennanp 1274.880 26.460 MX {apb_pwdata[31]} {name}
-  edge_diode {edge_diode_apb_pwdata_3_0} sg13g2_antennanp {edge_diode_apb_pwdata_3_0} sg13g2_antennanp 1315.680 26.460 MX {apb_pwdata[3]} {name}
-  edge_diode {edge_diode_apb_pwdata_4_0} sg13g2_antennanp {edge_diode_apb_pwdata_4_0} sg13g2_antennanp 1306.080 22.680 R0 {apb_pwdata[4]} {name}
-  edge_diode {edge_diode_apb_pwdata_5_0} sg13g2_antennanp {edge_diode_apb_pwdata_5_0} sg13g2_antennanp 1283.520 22.680 R0 {apb_pwdata[5]} {name}
-  edge_diode {edge_diode_apb_pwdata_6_0} sg13g2_antennanp {edge_diode_apb_pwdata_6_0} sg13g2_antennanp 1279.680 26.460 MX {apb_pwdata[6]} {name}
-  edge_diode {edge_diode_apb_pwdata_7_0} sg13g2_antennanp {edge_diode_apb_pwdata_7_0} sg13g2_antennanp 1279.200 30.240 R0 {apb_pwdata[7]} {name}
-  edge_diode {edge_diode_apb_pwdata_8_0} sg13g2_antennanp {edge_diode_apb_pwdata_8_0} sg13g2_antennanp 1279.680 34.020 MX {apb_pwdata[8]} {name}
-  edge_diode {edge_diode_apb_pwdata_9_0} sg13g2_antennanp {edge_diode_apb_pwdata_9_0} sg13g2_antennanp 1283.040 34.020 MX {apb_pwdata[9]} {name}
-  edge_diode {edge_diode_apb_pwrite_0} sg13g2_antennanp {edge_diode_apb_pwrite_0} sg13g2_antennanp 1309.440 22.680 R0 {apb_pwrite} {name}
-  edge_diode {edge_diode_clk_0} sg13g2_antennanp {edge_diode_clk_0} sg13g2_antennanp 859.200 120.960 R0 {clk} {name}
-  edge_diode {edge_diode_pclk_0} sg13g2_antennanp {edge_diode_pclk_0} sg13g2_antennanp 959.520 41.580 MX {pclk} {name}
-  edge_diode {edge_diode_pe_data_0_0} sg13g2_antennanp {edge_diode_pe_data_0_0} sg13g2_antennanp 504.000 1296.540 MX {pe_data[0]} {name}
-  edge_diode {edge_diode_pe_data_10_0} sg13g2_antennanp {edge_diode_pe_data_10_0} sg13g2_antennanp 503.040 1292.760 R0 {pe_data[10]} {name}
-  edge_diode {edge_diode_pe_data_11_0} sg13g2_antennanp {edge_diode_pe_data_11_0} sg13g2_antennanp 579.360 1277.640 R0 {pe_data[11]} {name}
-  edge_diode {edge_diode_pe_data_12_0} sg13g2_antennanp {edge_diode_pe_data_12_0} sg13g2_antennanp 500.640 1296.540 MX {pe_data[12]} {name}
-  edge_diode {edge_diode_pe_data_13_0} sg13g2_antennanp {edge_diode_pe_data_13_0} sg13g2_antennanp 498.720 1300.320 R0 {pe_data[13]} {name}
-  edge_diode {edge_diode_pe_data_14_0} sg13g2_antennanp {edge_diode_pe_data_14_0} sg13g2_antennanp 495.360 1300.320 R0 {pe_data[14]} {name}
-  edge_diode {edge_diode_pe_data_15_0} sg13g2_antennanp {edge_diode_pe_data_15_0} sg13g2_antennanp 497.280 1296.540 MX {pe_data[15]} {name}
-  edge_diode {edge_diode_pe_data_16_0} sg13g2_antennanp {edge_diode_pe_data_16_0} sg13g2_antennanp 496.320 1285.200 R0 {pe_data[16]} {name}
-  edge_diode {edge_diode_pe_data_17_0} sg13g2_antennanp {edge_diode_pe_data_17_0} sg13g2_antennanp 493.920 1296.540 MX {pe_data[17]} {name}
-  edge_diode {edge_diode_pe_data_18_0} sg13g2_antennanp {edge_diode_pe_data_18_0} sg13g2_antennanp 493.440 1360.800 R0 {pe_data[18]} {name}
-  edge_diode {edge_diode_pe_data_19_0} sg13g2_antennanp {edge_diode_pe_data_19_0} sg13g2_antennanp 506.880 1285.200 R0 {pe_data[19]} {name}
-  edge_diode {edge_diode_pe_data_1_0} sg13g2_antennanp {edge_diode_pe_data_1_0} sg13g2_antennanp 486.720 1292.760 R0 {pe_data[1]} {name}
-  edge_diode {edge_diode_pe_data_20_0} sg13g2_antennanp {edge_diode_pe_data_20_0} sg13g2_antennanp 490.560 1296.540 MX {pe_data[20]} {name}
-  edge_diode {edge_diode_pe_data_21_0} sg13g2_antennanp {edge_diode_pe_data_21_0} sg13g2_antennanp 485.280 1319.220 MX {pe_data[21]} {name}
-  edge_diode {edge_diode_pe_data_22_0} sg13g2_antennanp {edge_diode_pe_data_22_0} sg13g2_antennanp 488.160 1300.320 R0 {pe_data[22]} {name}
-  edge_diode {edge_diode_pe_data_23_0} sg13g2_antennanp {edge_diode_pe_data_23_0} sg13g2_antennanp 484.800 1394.820 MX {pe_data[23]} {name}
-  edge_diode {edge_diode_pe_data_24_0} sg13g2_antennanp {edge_diode_pe_data_24_0} sg13g2_antennanp 486.720 1304.100 MX {pe_data[24]} {name}
-  edge_diode {edge_diode_pe_data_25_0} sg13g2_antennanp {edge_diode_pe_data_25_0} sg13g2_antennanp 485.760 1341.900 MX {pe_data[25]} {name}
-  edge_diode {edge_diode_pe_data_26_0} sg13g2_antennanp {edge_diode_pe_data_26_0} sg13g2_antennanp 478.080 1360.800 R0 {pe_data[26]} {name}
-  edge_diode {edge_diode_pe_data_27_0} sg13g2_antennanp {edge_diode_pe_data_27_0} sg13g2_antennanp 476.160 1375.920 R0 {pe_data[27]} {name}
-  edge_diode {edge_diode_pe_data_28_0} sg13g2_antennanp {edge_diode_pe_data_28_0} sg13g2_antennanp 476.640 1292.760 R0 {pe_data[28]} {name}
-  edge_diode {edge_diode_pe_data_29_0} sg13g2_antennanp {edge_diode_pe_data_29_0} sg13g2_antennanp 469.920 1292.760 R0 {pe_data[29]} {name}
-  edge_diode {edge_diode_pe_data_2_0} sg13g2_antennanp {edge_diode_pe_data_2_0} sg13g2_antennanp 478.080 1304.100 MX {pe_data[2]} {name}
-  edge_diode {edge_diode_pe_data_30_0} sg13g2_antennanp {edge_diode_pe_data_30_0} sg13g2_antennanp 464.160 1391.040 R0 {pe_data[30]} {name}
-  edge_diode {edge_diode_pe_data_31_0} sg13g2_antennanp {edge_diode_pe_data_31_0} sg13g2_antennanp 468.480 1288.980 MX {pe_data[31]} {name}
-  edge_diode {edge_diode_pe_data_3_0} sg13g2_antennanp {edge_diode_pe_data_3_0} sg13g2_antennanp 461.760 1323.000 R0 {pe_data[3]} {name}
-  edge_diode {edge_diode_pe_data_4_0} sg13g2_antennanp {edge_diode_pe_data_4_0} sg13g2_antennanp 466.080 1300.320 R0 {pe_data[4]} {name}
-  edge_diode {edge_diode_pe_data_5_0} sg13g2_antennanp {edge_diode_pe_data_5_0} sg13g2_antennanp 452.160 1300.320 R0 {pe_data[5]} {name}
-  edge_diode {edge_diode_pe_data_6_0} sg13g2_antennanp {edge_diode_pe_data_6_0} sg13g2_antennanp 459.360 1300.320 R0 {pe_data[6]} {name}
-  edge_diode {edge_diode_pe_data_7_0} sg13g2_antennanp {edge_diode_pe_data_7_0} sg13g2_antennanp 449.760 1353.240 R0 {pe_data[7]} {name}
-  edge_diode {edge_diode_pe_data_8_0} sg13g2_antennanp {edge_diode_pe_data_8_0} sg13g2_antennanp 465.600 1296.540 MX {pe_data[8]} {name}
-  edge_diode {edge_diode_pe_data_9_0} sg13g2_antennanp {edge_diode_pe_data_9_0} sg13g2_antennanp 447.360 1300.320 R0 {pe_data[9]} {name}
-  edge_diode {edge_diode_pe_last_0} sg13g2_antennanp {edge_diode_pe_last_0} sg13g2_antennanp 475.680 1417.500 MX {pe_last} {name}
-  edge_diode {edge_diode_pe_valid_0} sg13g2_antennanp {edge_diode_pe_valid_0} sg13g2_antennanp 469.440 1277.640 R0 {pe_valid} {name}
-  edge_diode {edge_diode_presetn_0} sg13g2_antennanp {edge_diode_presetn_0} sg13g2_antennanp 852.000 26.460 MX {presetn} {name}
-  edge_diode {edge_diode_rst_n_0} sg13g2_antennanp {edge_diode_rst_n_0} sg13g2_antennanp 855.360 26.460 MX {rst_n} {name}
-  edge_diode {edge_diode_scan_en_0} sg13g2_antennanp {edge_diode_scan_en_0} sg13g2_antennanp 929.760 355.320 R0 {scan_en} {name}
-  edge_diode {edge_diode_scan_en_1} sg13g2_antennanp {edge_diode_scan_en_1} sg13g2_antennanp 924.480 355.320 R0 {scan_en} {name}
-  edge_diode {edge_diode_scan_mode_0} sg13g2_antennanp {edge_diode_scan_mode_0} sg13g2_antennanp 791.520 899.640 R0 {scan_mode} {name}
-  edge_diode {edge_diode_scan_mode_1} sg13g2_antennanp {edge_diode_scan_mode_1} sg13g2_antennanp 866.880 26.460 MX {scan_mode} {name}
-  edge_diode {edge_diode_smp_a0_i_0_0} sg13g2_antennanp {edge_diode_smp_a0_i_0_0} sg13g2_antennanp 35.040 264.600 R0 {smp_a0_i[0]} {name}
-  edge_diode {edge_diode_smp_a0_i_1_0} sg13g2_antennanp {edge_diode_smp_a0_i_1_0} sg13g2_antennanp 35.520 241.920 R0 {smp_a0_i[1]} {name}
-  edge_diode {edge_diode_smp_a0_i_2_0} sg13g2_antennanp {edge_diode_smp_a0_i_2_0} sg13g2_antennanp 34.080 238.140 MX {smp_a0_i[2]} {name}
-  edge_diode {edge_diode_smp_a0_i_3_0} sg13g2_antennanp {edge_diode_smp_a0_i_3_0} sg13g2_antennanp 32.640 230.580 MX {smp_a0_i[3]} {name}
-  edge_diode {edge_diode_smp_a0_i_4_0} sg13g2_antennanp {edge_diode_smp_a0_i_4_0} sg13g2_antennanp 36.000 230.580 MX {smp_a0_i[4]} {name}
-  edge_diode {edge_diode_smp_a0_i_5_0} sg13g2_antennanp {edge_diode_smp_a0_i_5_0} sg13g2_antennanp 37.440 238.140 MX {smp_a0_i[5]} {name}
-  edge_diode {edge_diode_smp_a0_i_6_0} sg13g2_antennanp {edge_diode_smp_a0_i_6_0} sg13g2_antennanp 48.000 230.580 MX {smp_a0_i[6]} {name}
-  edge_diode {edge_diode_smp_a0_i_7_0} sg13g2_antennanp {edge_diode_smp_a0_i_7_0} sg13g2_antennanp 223.680 230.580 MX {smp_a0_i[7]} {name}
-  edge_diode {edge_diode_smp_a0_q_0_0} sg13g2_antennanp {edge_diode_smp_a0_q_0_0} sg13g2_antennanp 38.400 264.600 R0 {smp_a0_q[0]} {name}
-  edge_diode {edge_diode_smp_a0_q_1_0} sg13g2_antennanp {edge_diode_smp_a0_q_1_0} sg13g2_antennanp 41.760 249.480 R0 {smp_a0_q[1]} {name}
-  edge_diode {edge_diode_smp_a0_q_2_0} sg13g2_antennanp {edge_diode_smp_a0_q_2_0} sg13g2_antennanp 28.320 230.580 MX {smp_a0_q[2]} {name}
-  edge_diode {edge_diode_smp_a0_q_3_0} sg13g2_antennanp {edge_diode_smp_a0_q_3_0} sg13g2_antennanp 40.320 283.500 MX {smp_a0_q[3]} {name}
-  edge_diode {edge_diode_smp_a0_q_4_0} sg13g2_antennanp {edge_diode_smp_a0_q_4_0} sg13g2_antennanp 29.760 245.700 MX {smp_a0_q[4]} {name}
-  edge_diode {edge_diode_smp_a0_q_5_0} sg13g2_antennanp {edge_diode_smp_a0_q_5_0} sg13g2_antennanp 44.160 268.380 MX {smp_a0_q[5]} {name}
-  edge_diode {edge_diode_smp_a0_q_6_0} sg13g2_antennanp {edge_diode_smp_a0_q_6_0} sg13g2_antennanp 36.000 275.940 MX {smp_a0_q[6]} {name}
-  edge_diode {edge_diode_smp_a0_q_7_0} sg13g2_antennanp {edge_diode_smp_a0_q_7_0} sg13g2_antennanp 30.720 238.140 MX {smp_a0_q[7]} {name}
-  edge_diode {edge_diode_smp_a1_i_0_0} sg13g2_antennanp {edge_diode_smp_a1_i_0_0} sg13g2_antennanp 593.280 245.700 MX {smp_a1_i[0]} {name}
-  edge_diode {edge_diode_smp_a1_i_1_0} sg13g2_antennanp {edge_diode_smp_a1_i_1_0} sg13g2_antennanp 634.080 238.140 MX {smp_a1_i[1]} {name}
-  edge_diode {edge_diode_smp_a1_i_2_0} sg13g2_antennanp {edge_diode_smp_a1_i_2_0} sg13g2_antennanp 651.360 238.140 MX {smp_a1_i[2]} {name}
-  edge_diode {edge_diode_smp_a1_i_3_0} sg13g2_antennanp {edge_diode_smp_a1_i_3_0} sg13g2_antennanp 645.600 238.140 MX {smp_a1_i[3]} {name}
-  edge_diode {edge_diode_smp_a1_i_4_0} sg13g2_antennanp {edge_diode_smp_a1_i_4_0} sg13g2_antennanp 679.200 245.700 MX {smp_a1_i[4]} {name}
-  edge_diode {edge_diode_smp_a1_i_5_0} sg13g2_antennanp {edge_diode_smp_a1_i_5_0} sg13g2_antennanp 683.520 238.140 MX {smp_a1_i[5]} {name}
-  edge_diode {edge_diode_smp_a1_i_6_0} sg13g2_antennanp {edge_diode_smp_a1_i_6_0} sg13g2_antennanp 656.640 238.140 MX {smp_a1_i[6]} {name}
-  edge_diode {edge_diode_smp_a1_i_7_0} sg13g2_antennanp {edge_diode_smp_a1_i_7_0} sg13g2_antennanp 765.120 257.040 R0 {smp_a1_i[7]} {name}
-  edge_diode {edge_diode_smp_a1_q_0_0} sg13g2_antennanp {edge_diode_smp_a1_q_0_0} sg13g2_antennanp 393.120 230.580 MX {smp_a1_q[0]} {name}
-  edge_diode {edge_diode_smp_a1_q_1_0} sg13g2_antennanp {edge_diode_smp_a1_q_1_0} sg13g2_antennanp 395.040 238.140 MX {smp_a1_q[1]} {name}
-  edge_diode {edge_diode_smp_a1_q_2_0} sg13g2_antennanp {edge_diode_smp_a1_q_2_0} sg13g2_antennanp 401.280 238.140 MX {smp_a1_q[2]} {name}
-  edge_diode {edge_diode_smp_a1_q_3_0} sg13g2_antennanp {edge_diode_smp_a1_q_3_0} sg13g2_antennanp 479.040 230.580 MX {smp_a1_q[3]} {name}
-  edge_diode {edge_diode_smp_a1_q_4_0} sg13g2_antennanp {edge_diode_smp_a1_q_4_0} sg13g2_antennanp 482.400 230.580 MX {smp_a1_q[4]} {name}
-  edge_diode {edge_diode_smp_a1_q_5_0} sg13g2_antennanp {edge_diode_smp_a1_q_5_0} sg13g2_antennanp 384.000 238.140 MX {smp_a1_q[5]} {name}
-  edge_diode {edge_diode_smp_a1_q_6_0} sg13g2_antennanp {edge_diode_smp_a1_q_6_0} sg13g2_antennanp 411.840 238.140 MX {smp_a1_q[6]} {name}
-  edge_diode {edge_diode_smp_a1_q_7_0} sg13g2_antennanp {edge_diode_smp_a1_q_7_0} sg13g2_antennanp 562.560 223.020 MX {smp_a1_q[7]} {name}
-  edge_diode {edge_diode_smp_odd_0} sg13g2_antennanp {edge_diode_smp_odd_0} sg13g2_antennanp 1148.640 351.540 MX {smp_odd} {name}
-  edge_diode {edge_diode_smp_slot_0} sg13g2_antennanp {edge_diode_smp_slot_0} sg13g2_antennanp 960.000 332.640 R0 {smp_slot} {name}
-  edge_diode {edge_diode_smp_valid_0} sg13g2_antennanp {edge_diode_smp_valid_0} sg13g2_antennanp 1161.600 309.960 R0 {smp_valid} {name}
+  edge_diode {edge_diode_apb_paddr_0_0} sg13g2_antennanp {-} - 1250.880 26.460 - {apb_paddr[0]} {with its port cell}
+  edge_diode {edge_diode_apb_paddr_1_0} sg13g2_antennanp {-} - 1247.520 26.460 - {apb_paddr[1]} {with its port cell}
+  edge_diode {edge_diode_apb_paddr_2_0} sg13g2_antennanp {-} - 1235.040 26.460 - {apb_paddr[2]} {with its port cell}
+  edge_diode {edge_diode_apb_paddr_3_0} sg13g2_antennanp {-} - 1226.400 26.460 - {apb_paddr[3]} {with its port cell}
+  edge_diode {edge_diode_apb_paddr_4_0} sg13g2_antennanp {-} - 1238.400 26.460 - {apb_paddr[4]} {with its port cell}
+  edge_diode {edge_diode_apb_paddr_5_0} sg13g2_antennanp {-} - 1289.760 22.680 - {apb_paddr[5]} {with its port cell}
+  edge_diode {edge_diode_apb_paddr_6_0} sg13g2_antennanp {-} - 1286.880 26.460 - {apb_paddr[6]} {with its port cell}
+  edge_diode {edge_diode_apb_paddr_7_0} sg13g2_antennanp {-} - 1283.520 26.460 - {apb_paddr[7]} {with its port cell}
+  edge_diode {edge_diode_apb_penable_0} sg13g2_antennanp {-} - 1236.960 22.680 - {apb_penable} {with its port cell}
+  edge_diode {edge_diode_apb_psel_0} sg13g2_antennanp {-} - 1360.800 22.680 - {apb_psel} {with its port cell}
+  edge_diode {edge_diode_apb_pwdata_0_0} sg13g2_antennanp {-} - 1255.680 26.460 - {apb_pwdata[0]} {with its port cell}
+  edge_diode {edge_diode_apb_pwdata_10_0} sg13g2_antennanp {-} - 1252.800 30.240 - {apb_pwdata[10]} {with its port cell}
+  edge_diode {edge_diode_apb_pwdata_11_0} sg13g2_antennanp {-} - 1254.240 34.020 - {apb_pwdata[11]} {with its port cell}
+  edge_diode {edge_diode_apb_pwdata_12_0} sg13g2_antennanp {-} - 1261.920 34.020 - {apb_pwdata[12]} {with its port cell}
+  edge_diode {edge_diode_apb_pwdata_13_0} sg13g2_antennanp {-} - 1267.200 34.020 - {apb_pwdata[13]} {with its port cell}
+  edge_diode {edge_diode_apb_pwdata_14_0} sg13g2_antennanp {-} - 1258.560 30.240 - {apb_pwdata[14]} {with its port cell}
+  edge_diode {edge_diode_apb_pwdata_15_0} sg13g2_antennanp {-} - 1258.560 34.020 - {apb_pwdata[15]} {with its port cell}
+  edge_diode {edge_diode_apb_pwdata_16_0} sg13g2_antennanp {-} - 1251.360 22.680 - {apb_pwdata[16]} {with its port cell}
+  edge_diode {edge_diode_apb_pwdata_17_0} sg13g2_antennanp {-} - 1259.040 26.460 - {apb_pwdata[17]} {with its port cell}
+  edge_diode {edge_diode_apb_pwdata_18_0} sg13g2_antennanp {-} - 1260.480 30.240 - {apb_pwdata[18]} {with its port cell}
+  edge_diode {edge_diode_apb_pwdata_19_0} sg13g2_antennanp {-} - 1257.600 22.680 - {apb_pwdata[19]} {with its port cell}
+  edge_diode {edge_diode_apb_pwdata_1_0} sg13g2_antennanp {-} - 1293.120 26.460 - {apb_pwdata[1]} {with its port cell}
+  edge_diode {edge_diode_apb_pwdata_20_0} sg13g2_antennanp {-} - 1264.320 22.680 - {apb_pwdata[20]} {with its port cell}
+  edge_diode {edge_diode_apb_pwdata_21_0} sg13g2_antennanp {-} - 1260.960 22.680 - {apb_pwdata[21]} {with its port cell}
+  edge_diode {edge_diode_apb_pwdata_22_0} sg13g2_antennanp {-} - 1281.600 22.680 - {apb_pwdata[22]} {with its port cell}
+  edge_diode {edge_diode_apb_pwdata_23_0} sg13g2_antennanp {-} - 1267.680 22.680 - {apb_pwdata[23]} {with its port cell}
+  edge_diode {edge_diode_apb_pwdata_24_0} sg13g2_antennanp {-} - 1267.200 30.240 - {apb_pwdata[24]} {with its port cell}
+  edge_diode {edge_diode_apb_pwdata_25_0} sg13g2_antennanp {-} - 1270.560 30.240 - {apb_pwdata[25]} {with its port cell}
+  edge_diode {edge_diode_apb_pwdata_26_0} sg13g2_antennanp {-} - 1267.680 26.460 - {apb_pwdata[26]} {with its port cell}
+  edge_diode {edge_diode_apb_pwdata_27_0} sg13g2_antennanp {-} - 1263.840 30.240 - {apb_pwdata[27]} {with its port cell}
+  edge_diode {edge_diode_apb_pwdata_28_0} sg13g2_antennanp {-} - 1269.600 26.460 - {apb_pwdata[28]} {with its port cell}
+  edge_diode {edge_diode_apb_pwdata_29_0} sg13g2_antennanp {-} - 1272.480 30.240 - {apb_pwdata[29]} {with its port cell}
+  edge_diode {edge_diode_apb_pwdata_2_0} sg13g2_antennanp {-} - 1299.360 26.460 - {apb_pwdata[2]} {with its port cell}
+  edge_diode {edge_diode_apb_pwdata_30_0} sg13g2_antennanp {-} - 1275.360 22.680 - {apb_pwdata[30]} {with its port cell}
+  edge_diode {edge_diode_apb_pwdata_31_0} sg13g2_antennanp {-} - 1274.880 30.240 - {apb_pwdata[31]} {with its port cell}
+  edge_diode {edge_diode_apb_pwdata_3_0} sg13g2_antennanp {-} - 1317.120 26.460 - {apb_pwdata[3]} {with its port cell}
+  edge_diode {edge_diode_apb_pwdata_4_0} sg13g2_antennanp {-} - 1307.520 22.680 - {apb_pwdata[4]} {with its port cell}
+  edge_diode {edge_diode_apb_pwdata_5_0} sg13g2_antennanp {-} - 1284.960 22.680 - {apb_pwdata[5]} {with its port cell}
+  edge_diode {edge_diode_apb_pwdata_6_0} sg13g2_antennanp {-} - 1281.120 26.460 - {apb_pwdata[6]} {with its port cell}
+  edge_diode {edge_diode_apb_pwdata_7_0} sg13g2_antennanp {-} - 1280.640 30.240 - {apb_pwdata[7]} {with its port cell}
+  edge_diode {edge_diode_apb_pwdata_8_0} sg13g2_antennanp {-} - 1281.120 34.020 - {apb_pwdata[8]} {with its port cell}
+  edge_diode {edge_diode_apb_pwdata_9_0} sg13g2_antennanp {-} - 1284.480 34.020 - {apb_pwdata[9]} {with its port cell}
+  edge_diode {edge_diode_apb_pwrite_0} sg13g2_antennanp {-} - 1310.880 22.680 - {apb_pwrite} {with its port cell}
+  edge_diode {edge_diode_pe_data_0_0} sg13g2_antennanp {-} - 505.440 1296.540 - {pe_data[0]} {with its port cell}
+  edge_diode {edge_diode_pe_data_10_0} sg13g2_antennanp {-} - 504.480 1292.760 - {pe_data[10]} {with its port cell}
+  edge_diode {edge_diode_pe_data_11_0} sg13g2_antennanp {-} - 580.800 1277.640 - {pe_data[11]} {with its port cell}
+  edge_diode {edge_diode_pe_data_12_0} sg13g2_antennanp {-} - 502.080 1296.540 - {pe_data[12]} {with its port cell}
+  edge_diode {edge_diode_pe_data_13_0} sg13g2_antennanp {-} - 500.160 1300.320 - {pe_data[13]} {with its port cell}
+  edge_diode {edge_diode_pe_data_14_0} sg13g2_antennanp {-} - 496.800 1300.320 - {pe_data[14]} {with its port cell}
+  edge_diode {edge_diode_pe_data_15_0} sg13g2_antennanp {-} - 498.720 1296.540 - {pe_data[15]} {with its port cell}
+  edge_diode {edge_diode_pe_data_16_0} sg13g2_antennanp {-} - 497.760 1285.200 - {pe_data[16]} {with its port cell}
+  edge_diode {edge_diode_pe_data_17_0} sg13g2_antennanp {-} - 495.360 1296.540 - {pe_data[17]} {with its port cell}
+  edge_diode {edge_diode_pe_data_18_0} sg13g2_antennanp {-} - 494.880 1360.800 - {pe_data[18]} {with its port cell}
+  edge_diode {edge_diode_pe_data_19_0} sg13g2_antennanp {-} - 508.320 1285.200 - {pe_data[19]} {with its port cell}
+  edge_diode {edge_diode_pe_data_1_0} sg13g2_antennanp {-} - 488.160 1292.760 - {pe_data[1]} {with its port cell}
+  edge_diode {edge_diode_pe_data_20_0} sg13g2_antennanp {-} - 492.000 1296.540 - {pe_data[20]} {with its port cell}
+  edge_diode {edge_diode_pe_data_21_0} sg13g2_antennanp {-} - 486.720 1319.220 - {pe_data[21]} {with its port cell}
+  edge_diode {edge_diode_pe_data_22_0} sg13g2_antennanp {-} - 489.600 1300.320 - {pe_data[22]} {with its port cell}
+  edge_diode {edge_diode_pe_data_23_0} sg13g2_antennanp {-} - 486.240 1394.820 - {pe_data[23]} {with its port cell}
+  edge_diode {edge_diode_pe_data_24_0} sg13g2_antennanp {-} - 488.160 1304.100 - {pe_data[24]} {with its port cell}
+  edge_diode {edge_diode_pe_data_25_0} sg13g2_antennanp {-} - 487.200 1341.900 - {pe_data[25]} {with its port cell}
+  edge_diode {edge_diode_pe_data_26_0} sg13g2_antennanp {-} - 479.520 1360.800 - {pe_data[26]} {with its port cell}
+  edge_diode {edge_diode_pe_data_27_0} sg13g2_antennanp {-} - 477.600 1375.920 - {pe_data[27]} {with its port cell}
+  edge_diode {edge_diode_pe_data_28_0} sg13g2_antennanp {-} - 478.080 1292.760 - {pe_data[28]} {with its port cell}
+  edge_diode {edge_diode_pe_data_29_0} sg13g2_antennanp {-} - 471.360 1292.760 - {pe_data[29]} {with its port cell}
+  edge_diode {edge_diode_pe_data_2_0} sg13g2_antennanp {-} - 479.520 1304.100 - {pe_data[2]} {with its port cell}
+  edge_diode {edge_diode_pe_data_30_0} sg13g2_antennanp {-} - 465.600 1391.040 - {pe_data[30]} {with its port cell}
+  edge_diode {edge_diode_pe_data_31_0} sg13g2_antennanp {-} - 469.920 1288.980 - {pe_data[31]} {with its port cell}
+  edge_diode {edge_diode_pe_data_3_0} sg13g2_antennanp {-} - 463.200 1323.000 - {pe_data[3]} {with its port cell}
+  edge_diode {edge_diode_pe_data_4_0} sg13g2_antennanp {-} - 467.520 1300.320 - {pe_data[4]} {with its port cell}
+  edge_diode {edge_diode_pe_data_5_0} sg13g2_antennanp {-} - 453.600 1300.320 - {pe_data[5]} {with its port cell}
+  edge_diode {edge_diode_pe_data_6_0} sg13g2_antennanp {-} - 460.800 1300.320 - {pe_data[6]} {with its port cell}
+  edge_diode {edge_diode_pe_data_7_0} sg13g2_antennanp {-} - 451.200 1353.240 - {pe_data[7]} {with its port cell}
+  edge_diode {edge_diode_pe_data_8_0} sg13g2_antennanp {-} - 467.040 1296.540 - {pe_data[8]} {with its port cell}
+  edge_diode {edge_diode_pe_data_9_0} sg13g2_antennanp {-} - 448.800 1300.320 - {pe_data[9]} {with its port cell}
+  edge_diode {edge_diode_pe_last_0} sg13g2_antennanp {-} - 477.120 1417.500 - {pe_last} {with its port cell}
+  edge_diode {edge_diode_pe_valid_0} sg13g2_antennanp {-} - 470.880 1277.640 - {pe_valid} {with its port cell}
+  edge_diode {edge_diode_presetn_0} sg13g2_antennanp {-} - 853.440 26.460 - {presetn} {with its port cell}
+  edge_diode {edge_diode_rst_n_0} sg13g2_antennanp {-} - 856.800 26.460 - {rst_n} {with its port cell}
+  edge_diode {edge_diode_smp_a0_i_0_0} sg13g2_antennanp {-} - 36.480 264.600 - {smp_a0_i[0]} {with its port cell}
+  edge_diode {edge_diode_smp_a0_i_1_0} sg13g2_antennanp {-} - 36.960 241.920 - {smp_a0_i[1]} {with its port cell}
+  edge_diode {edge_diode_smp_a0_i_2_0} sg13g2_antennanp {-} - 35.520 238.140 - {smp_a0_i[2]} {with its port cell}
+  edge_diode {edge_diode_smp_a0_i_3_0} sg13g2_antennanp {-} - 34.080 230.580 - {smp_a0_i[3]} {with its port cell}
+  edge_diode {edge_diode_smp_a0_i_4_0} sg13g2_antennanp {-} - 37.440 230.580 - {smp_a0_i[4]} {with its port cell}
+  edge_diode {edge_diode_smp_a0_i_5_0} sg13g2_antennanp {-} - 38.880 238.140 - {smp_a0_i[5]} {with its port cell}
+  edge_diode {edge_diode_smp_a0_i_6_0} sg13g2_antennanp {-} - 49.440 230.580 - {smp_a0_i[6]} {with its port cell}
+  edge_diode {edge_diode_smp_a0_i_7_0} sg13g2_antennanp {-} - 225.120 230.580 - {smp_a0_i[7]} {with its port cell}
+  edge_diode {edge_diode_smp_a0_q_0_0} sg13g2_antennanp {-} - 39.840 264.600 - {smp_a0_q[0]} {with its port cell}
+  edge_diode {edge_diode_smp_a0_q_1_0} sg13g2_antennanp {-} - 43.200 249.480 - {smp_a0_q[1]} {with its port cell}
+  edge_diode {edge_diode_smp_a0_q_2_0} sg13g2_antennanp {-} - 29.760 230.580 - {smp_a0_q[2]} {with its port cell}
+  edge_diode {edge_diode_smp_a0_q_3_0} sg13g2_antennanp {-} - 41.760 283.500 - {smp_a0_q[3]} {with its port cell}
+  edge_diode {edge_diode_smp_a0_q_4_0} sg13g2_antennanp {-} - 31.200 245.700 - {smp_a0_q[4]} {with its port cell}
+  edge_diode {edge_diode_smp_a0_q_5_0} sg13g2_antennanp {-} - 45.600 268.380 - {smp_a0_q[5]} {with its port cell}
+  edge_diode {edge_diode_smp_a0_q_6_0} sg13g2_antennanp {-} - 37.440 275.940 - {smp_a0_q[6]} {with its port cell}
+  edge_diode {edge_diode_smp_a0_q_7_0} sg13g2_antennanp {-} - 32.160 238.140 - {smp_a0_q[7]} {with its port cell}
+  edge_diode {edge_diode_smp_a1_i_0_0} sg13g2_antennanp {-} - 594.720 245.700 - {smp_a1_i[0]} {with its port cell}
+  edge_diode {edge_diode_smp_a1_i_1_0} sg13g2_antennanp {-} - 635.520 238.140 - {smp_a1_i[1]} {with its port cell}
+  edge_diode {edge_diode_smp_a1_i_2_0} sg13g2_antennanp {-} - 652.800 238.140 - {smp_a1_i[2]} {with its port cell}
+  edge_diode {edge_diode_smp_a1_i_3_0} sg13g2_antennanp {-} - 647.040 238.140 - {smp_a1_i[3]} {with its port cell}
+  edge_diode {edge_diode_smp_a1_i_4_0} sg13g2_antennanp {-} - 680.640 245.700 - {smp_a1_i[4]} {with its port cell}
+  edge_diode {edge_diode_smp_a1_i_5_0} sg13g2_antennanp {-} - 684.960 238.140 - {smp_a1_i[5]} {with its port cell}
+  edge_diode {edge_diode_smp_a1_i_6_0} sg13g2_antennanp {-} - 658.080 238.140 - {smp_a1_i[6]} {with its port cell}
+  edge_diode {edge_diode_smp_a1_i_7_0} sg13g2_antennanp {-} - 766.560 257.040 - {smp_a1_i[7]} {with its port cell}
+  edge_diode {edge_diode_smp_a1_q_0_0} sg13g2_antennanp {-} - 394.560 230.580 - {smp_a1_q[0]} {with its port cell}
+  edge_diode {edge_diode_smp_a1_q_1_0} sg13g2_antennanp {-} - 396.480 238.140 - {smp_a1_q[1]} {with its port cell}
+  edge_diode {edge_diode_smp_a1_q_2_0} sg13g2_antennanp {-} - 402.720 238.140 - {smp_a1_q[2]} {with its port cell}
+  edge_diode {edge_diode_smp_a1_q_3_0} sg13g2_antennanp {-} - 480.480 230.580 - {smp_a1_q[3]} {with its port cell}
+  edge_diode {edge_diode_smp_a1_q_4_0} sg13g2_antennanp {-} - 483.840 230.580 - {smp_a1_q[4]} {with its port cell}
+  edge_diode {edge_diode_smp_a1_q_5_0} sg13g2_antennanp {-} - 385.440 238.140 - {smp_a1_q[5]} {with its port cell}
+  edge_diode {edge_diode_smp_a1_q_6_0} sg13g2_antennanp {-} - 413.280 238.140 - {smp_a1_q[6]} {with its port cell}
+  edge_diode {edge_diode_smp_a1_q_7_0} sg13g2_antennanp {-} - 564.000 223.020 - {smp_a1_q[7]} {with its port cell}
+  edge_diode {edge_diode_smp_odd_0} sg13g2_antennanp {-} - 1150.080 351.540 - {smp_odd} {with its port cell}
+  edge_diode {edge_diode_smp_slot_0} sg13g2_antennanp {-} - 961.440 332.640 - {smp_slot} {with its port cell}
+  edge_diode {edge_diode_smp_valid_0} sg13g2_antennanp {-} - 1163.040 309.960 - {smp_valid} {with its port cell}
   logic {fanout37626} sg13g2_buf_1 {-} - 1419.307 37.380 - {apb_pwdata[3]} {middle of 9 places}
   logic {fanout37627} sg13g2_buf_2 {-} - 1052.100 521.640 - {pe_valid} {middle of 24 places}
   logic {fanout39861} sg13g2_buf_1 {-} - 1258.304 117.180 - {apb_paddr[0],apb_paddr[1],apb_paddr[2],apb_paddr[3],apb_paddr[4],apb_paddr[5],apb_paddr[6],apb_paddr[7],apb_pwrite} {middle of 15 places}
@@ -1006,14 +1000,20 @@ set interface_left {
   {_30064_} sg13g2_mux2_2 {shared port, left in place}
   {clk_root_delay_0} sg13g2_dlygate4sd2_1 {clock root}
   {clkbuf_0_pclk} sg13g2_buf_8 {clock root}
-  {edge_diode_scan_in_0_0} sg13g2_antennanp {scan chain end of release 2.1, left in place}
-  {edge_diode_scan_in_1_0} sg13g2_antennanp {scan chain end of release 2.1, left in place}
-  {edge_diode_scan_in_2_0} sg13g2_antennanp {scan chain end of release 2.1, left in place}
-  {edge_diode_scan_in_3_0} sg13g2_antennanp {scan chain end of release 2.1, left in place}
-  {edge_diode_scan_in_4_0} sg13g2_antennanp {scan chain end of release 2.1, left in place}
-  {edge_diode_scan_in_5_0} sg13g2_antennanp {scan chain end of release 2.1, left in place}
-  {edge_diode_scan_in_6_0} sg13g2_antennanp {scan chain end of release 2.1, left in place}
-  {edge_diode_scan_in_7_0} sg13g2_antennanp {scan chain end of release 2.1, left in place}
+  {edge_diode_clk_0} sg13g2_antennanp {beside its port cell, which stays}
+  {edge_diode_pclk_0} sg13g2_antennanp {beside its port cell, which stays}
+  {edge_diode_scan_en_0} sg13g2_antennanp {beside its port cell, which stays}
+  {edge_diode_scan_en_1} sg13g2_antennanp {beside its port cell, which stays}
+  {edge_diode_scan_in_0_0} sg13g2_antennanp {beside its port cell, which stays}
+  {edge_diode_scan_in_1_0} sg13g2_antennanp {beside its port cell, which stays}
+  {edge_diode_scan_in_2_0} sg13g2_antennanp {beside its port cell, which stays}
+  {edge_diode_scan_in_3_0} sg13g2_antennanp {beside its port cell, which stays}
+  {edge_diode_scan_in_4_0} sg13g2_antennanp {beside its port cell, which stays}
+  {edge_diode_scan_in_5_0} sg13g2_antennanp {beside its port cell, which stays}
+  {edge_diode_scan_in_6_0} sg13g2_antennanp {beside its port cell, which stays}
+  {edge_diode_scan_in_7_0} sg13g2_antennanp {beside its port cell, which stays}
+  {edge_diode_scan_mode_0} sg13g2_antennanp {beside its port cell, which stays}
+  {edge_diode_scan_mode_1} sg13g2_antennanp {beside its port cell, which stays}
   {hold43832} sg13g2_dlygate4sd1_1 {scan chain end of release 2.1, left in place}
   {hold44289} sg13g2_buf_1 {scan chain end of release 2.1, left in place}
   {input7597} sg13g2_buf_1 {scan chain end of release 2.1, left in place}
