@@ -87,17 +87,17 @@ ceq_v21,wire_length_um,3.19851e+06
 ceq_v22,bench_chip_interval_clocks,30
 ceq_v22,bench_chip_latency_clocks,1970
 ceq_v22,bench_tap_update_clocks,17062
-ceq_v22,cell_area_um2,843877
+ceq_v22,cell_area_um2,843954
 ceq_v22,chip_latency_clocks,1970
 ceq_v22,core_area_um2,2.45832e+06
 ceq_v22,die_area_um2,2.61983e+06
 ceq_v22,excepted_endpoints,2474
 ceq_v22,exceptions,16
-ceq_v22,hold_slack_ns,0.074859
+ceq_v22,hold_slack_ns,0.075877
 ceq_v22,max_delays_ns,8.68
 ceq_v22,period_ns,8.68
-ceq_v22,power_mw,31.5271
-ceq_v22,setup_slack_ns,1.41722
+ceq_v22,power_mw,31.5319
+ceq_v22,setup_slack_ns,1.41723
 ceq_v22,synth_cells,35818
 ceq_v22,timed_endpoints,32954
-ceq_v22,wire_length_um,3.20665e+06
+ceq_v22,wire_length_um,3.20651e+06
