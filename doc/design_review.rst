@@ -272,7 +272,7 @@ review. Its findings are listed below.
 =====  =============================================  ========  ==============================================  =====================================
 Id     Failing case                                   Severity  Fix                                             Covered by
 =====  =============================================  ========  ==============================================  =====================================
-M1     A port register moved to release 2.0's     serious   Places first, then each moved register on a     run r30: the first try moved every
+M1     A port register moved to release 2.0's         serious   Places first, then each moved register on a     run r30: the first try moved every
        place stays on its old leaf, so its clock                leaf of its own clock source near its new       interface cell with the tree cells
        wire grows by the distance moved (about 0.18             place, the tree cells that serve mostly moved   following, and still moved the
        ns at the slow corner for 1 mm) and loads a              sinks at their middle, then cells, arrivals     ``pclk`` mean by +325 ps and lost
@@ -292,16 +292,16 @@ M3     The APB arcs end at the response and           serious   The interface li
 M4     No step reaches the clock pins: ``clk``'s      moderate  Every ``pclk`` register is in the arrival       ``check-models`` clock and reset rows
        capacitance is 16% below release 2.0's, and              step. Release 2.0's first tree cell ahead of    and ``check-arrivals`` (run r30)
        ``pclk``'s minimum period follows every                  ``clk``'s delay chain was not taken, since its
-       ``pclk`` register                                        delay moves the mean ``clk`` arrival out of its
-                                                                window at one corner. The clock and reset pins
-                                                                are listed as an interface of their own.
+       ``pclk`` register                                        delay moves the mean ``clk`` arrival out of
+                                                                its window at one corner. The clock and reset
+                                                                pins are listed as an interface of their own.
 M5     22 of release 2.0's port cells are delay       moderate  Every port cell takes release 2.0's master in   ``check-models`` rows of ``chp``,
        cells; without them ``pe_data[11]`` misses               the cells step, and hold is repaired last in    ``pe`` and ``smp``; the sign-off's
        by -881 ps                                               both modes with the port cells held             hold in ``func`` and ``shift`` (run
                                                                                                                 r30)
 M6     Traced without case analysis, ``scan_en``      moderate  The interface is traced in mode ``func`` with   ``scripts/interface_logic.tcl`` and
-       reaches every scan flip-flop, and each                   ``scan_en`` and ``scan_mode`` at 0, and scan     ``scripts/interface_pairs.py``; the
-       chain's ends are internal registers                      chain ends and scan port cells are left out.    committed list (run r30)
+       reaches every scan flip-flop, and each                   ``scan_en`` and ``scan_mode`` at 0. Scan chain  ``scripts/interface_pairs.py``; the
+       chain's ends are internal registers                      ends and scan port cells are left out.          committed list (run r30)
 =====  =============================================  ========  ==============================================  =====================================
 
 3 Weaknesses of the checks

@@ -965,3 +965,128 @@ The workload sends four sets a thousand chips apart, so the tap-update engine
 runs for 54% of its clocks. In a slot of 2,560 chips, one update of about
 17,060 clocks in 76,800 runs the engine for about 22% of them, and the
 engine's share of the power falls with it in both releases.
+
+16 Release 2.2
+==============
+
+16.1 Change
+-----------
+
+Release 2.2 is release 2.1 changed on its routed database, so that the top
+that has integrated release 2.0 or 2.1 gets port timing closer to release
+2.0's. Its RTL, netlist logic, clock tree, power and abstract are release
+2.1's, and the function is release 2.1's, and so release 2.0's, cycle for
+cycle. The change moves release 2.1's port cells and their edge diodes to the
+places of release 2.0's port cells, gives every port cell release 2.0's master
+(19 of them delay cells, the three of the scan ports staying), sets the clock
+connection of port registers whose arrival lay far from release 2.0's, and
+repairs hold in both modes. The port registers, the logic between them and the
+ports and the scan chain ends keep release 2.1's places. Release 2.2 is a
+drop-in for releases 2.0 and 2.1: the outline, every signal pin's name,
+direction, layer, shape and position, the supply pins and straps, and the
+obstructions are release 2.0's.
+
+The figures of this section are read from the routed design of run r30 and
+its bundle, release 2.1's from run r26 and release 2.0's from ``views/2.0``
+and run r23.
+
+16.2 What changes for the top
+-----------------------------
+
+The top replaces the netlist, the timing models, the parasitics and the
+abstract, whose antenna figures differ, as for release 2.1 (section 15.2),
+and keeps its floorplan, power grid connection, routing to the block and
+clock balance. The equivalence reference is release 2.1's RTL.
+
+16.3 Antenna figures
+--------------------
+
+Of the 2,055 antenna figures of release 2.2's abstract, those of 179 pins
+differ from release 2.0's (206 pins in release 2.1), since the port cells
+stand at release 2.0's places but the wires behind them are routed anew.
+``build/checks-v22/dropin/antenna.tsv`` lists each with both values. Every
+input keeps an antenna diode within 10 um of each gate that its port net
+reaches.
+
+16.4 Clock arrivals
+-------------------
+
+Release 2.2 keeps release 2.1's tree and its root delays. The arrivals
+below were measured on the routed database of run r30 with the bundle's SPEF
+of each corner by the project's clock report (``check-clocks``).
+
+=======  =====  ===========  =====  =====  =====  =====  =====
+Corner   Clock  Sinks        Count  Min    Mean   Max    Skew
+=======  =====  ===========  =====  =====  =====  =====  =====
+slow     clk    registers    7,244  2.925  3.033  3.146  0.221
+slow     clk    SRAMs        8      2.630  2.754  2.973  0.342
+slow     pclk   registers    133    0.754  1.187  1.272  0.518
+fast     clk    registers    7,244  1.151  1.227  1.283  0.131
+fast     clk    SRAMs        8      1.028  1.114  1.204  0.176
+fast     pclk   registers    133    0.322  0.508  0.549  0.228
+=======  =====  ===========  =====  =====  =====  =====  =====
+
+The mean register arrivals lie within 50 ps of release 2.0's, as
+``check-arrivals`` holds: ``clk`` 8 ps and 37 ps earlier at the slow and fast
+corners, ``pclk`` 30 ps later and equal. Each of the 250 port registers was
+compared with its release 2.0 counterpart (``check-register-arrivals``): at
+the slow corner they lie -375 ps to +137 ps from it, 115 of them within 50
+ps, and at the fast corner -162 ps to +44 ps, 186 within 50 ps.
+
+16.5 Port timing models
+-----------------------
+
+The specification's port budgets of section 5 are the contract that the top
+closes its side of each boundary path against. Release 2.2 meets them, as
+releases 2.0 and 2.1 do, with setup slack of at least 1.417 ns and hold
+slack of at least 0.075 ns over both modes and all corners of its own
+sign-off. The timing models serve a top that closed its boundary on release
+2.0's own models with less margin than the budgets leave.
+
+Each port's arcs and pin capacitance in release 2.2's timing models were
+compared with ``views/2.0`` (``check-models``). 3,541 arcs and capacitances
+at the three corners lie outside 50 ps and 10% (3,947 in release 2.1). The
+misses and largest differences by interface are listed below, the arcs at
+the slow corner.
+
+=================================  ======  ================  =================
+Ports                              Misses  Largest arc (ps)  Pin capacitance
+=================================  ======  ================  =================
+``smp_*``                          486     +588              up to 42%
+``pe_*``                           571     -574              up to 60%
+``chp_*``                          695     +532              up to 68%
+``apb_*``                          1,306   +832              up to 92%
+``clk``, ``pclk``, resets          57      +792              down to -35%
+``scan_*``                         426     +1,945            up to 6,864%
+=================================  ======  ================  =================
+
+Each port cell stands at release 2.0's place with release 2.0's master, so
+the pin capacitances come within 42% to 92% instead of up to 2,586%, and
+``pe_last`` has 0.0138 pF (0.0135 pF in release 2.0, 0.1742 pF in release
+2.1). The arcs still differ, since the port registers, the logic behind the
+port cells and the scan chains keep release 2.1's places, and not every port
+register's clock arrival could be brought to release 2.0's (section 16.4).
+The scan ports' arcs, timed at the 25 MHz shift clock, follow the chain ends
+of release 2.1. The top times its boundary paths again with release 2.2's
+models, as with release 2.1's. Timed against the block's own sign-off,
+release 2.2's models agree within 10.3 ps at every corner, so release 2.1's
+34 ps at ``pe_last`` is closed.
+
+16.6 Power
+----------
+
+The power check of the sign-off gives the groups below on the locked
+workload at the typical corner.
+
+=============  =================  =================  =================
+Group          Release 2.0 (mW)   Release 2.1 (mW)   Release 2.2 (mW)
+=============  =================  =================  =================
+Clock network  7.57               5.29               5.34
+Sequential     15.50              12.13              12.13
+Combinational  5.77               5.30               5.33
+Macros         8.73               8.73               8.73
+Total          37.57              31.45              31.53
+=============  =================  =================  =================
+
+The delay cells at the ports, on the port registers' clock pins and on the
+hold paths add 0.08 mW to release 2.1's total.

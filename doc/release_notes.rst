@@ -2,7 +2,54 @@
 kiruna-ceq equalizer: release notes
 ===========================================
 
-1 Release 2.1
+1 Release 2.2
+=============
+
+Release 2.2 is release 2.1 changed on its routed database for release 2.0's
+port timing, and a drop-in for releases 2.0 and 2.1 at the modem top. Its
+RTL, netlist logic, clock tree and abstract are release 2.1's. The change
+moves each port cell and its edge diode to the place of release 2.0's port
+cell, gives every port cell release 2.0's master, reconnects the clock pins
+of port registers whose arrival lay far from release 2.0's, and repairs hold
+in modes ``func`` and ``shift`` (``flow/v22/eco.tcl``, run r30). Its sign-off
+configuration is ``signoff/ceq_v22.toml``, with release 2.1's locked limits
+and testbench and a frozen table against release 2.1's routed DEF. ``make
+v22-gds`` builds its layout, and ``make handoff`` now writes its bundle into
+``build/handoff-2.2``, with the abstract and timing models committed under
+``views/2.2/`` ("kiruna-ceq equalizer: integration notes", section 16).
+
+The figures of release 2.2 are listed below.
+
+================================  ===============  =======================  =====
+Figure                            Aim or limit     Measured                 Run
+================================  ===============  =======================  =====
+Power, workload, typical corner   at most 33.0 mW  31.53 mW (31.45 in 2.1)  r30
+Setup slack, slow corner          at least 1.397   +1.417 ns                r30
+Hold slack, fast corner           at least 0.056   +0.076 ns                r30
+Cells added, removed, resized,    the change's     33, 0, 47, 194, 499      r30
+moved; nets routed again          own count
+Mean register arrival against     within 50 ps     -8 and -37 ps on         r30
+release 2.0's, slow and fast                       ``clk``, +30 and 0 ps
+                                                   on ``pclk``
+Port registers' arrivals against  about 25 ps      -375 to +137 ps, 115     r30
+release 2.0's, slow corner                         of 250 within 50 ps
+Port models against release       within 50 ps     3,541 misses, up to      r30
+2.0's                             and 10%          1,945 ps and 6,864%,
+                                                   not met
+Models against own sign-off       within 20 ps     within 10.3 ps           r30
+Chip interval, latency            30, 1,970        30, 1,970 clocks         r30
+Tap update                        at most 20,000   at most 17,062 clocks    r30
+================================  ===============  =======================  =====
+
+The bundle's own timing models now agree with its sign-off within 20 ps at
+every corner, which closes release 2.1's miss at ``pe_last`` (section 9.2).
+The models still differ from release 2.0's at 3,541 arcs and pin
+capacitances against 3,947 in release 2.1. The change was the third attempt
+at that aim, and its first try, which moved every interface cell to release
+2.0's places, cost 0.86 ns of setup and moved the mean ``pclk`` arrival by
+325 ps, so the release moves the port cells alone (run r30).
+
+2 Release 2.1
 =============
 
 Release 2.1 is release 2.0 with less power, and a drop-in for it at the modem
@@ -55,7 +102,7 @@ from a clean checkout with SIGNOFF PASS and nothing open, on the same
 layout, and rebuilt the routed DEFs of releases 1.0 to 2.0 equal to run
 r23's.
 
-2 Release 2.0
+3 Release 2.0
 =============
 
 Release 2.0 is an area-recovered derivative of release 1.2 with the same
@@ -115,7 +162,7 @@ r17 recorded its figures and ran the DRC deck with its extra rules on it. Run
 r19 compared the whole block with release 1.2's side by side, clock by
 clock, and found no difference.
 
-3 Release 1.2
+4 Release 1.2
 =============
 
 Release 1.2 is release 1.1 with one functional fix, made as a metal-only
@@ -152,7 +199,7 @@ known values. For the top, release 1.2 replaces the netlist, the timing
 models, the parasitics, the DEF and the GDS, and keeps the abstract and the
 constraints ("kiruna-ceq equalizer: integration notes", section 12).
 
-4 Release 1.1
+5 Release 1.1
 =============
 
 Release 1.1 is release 1.0 with one functional fix, made as a metal-only
@@ -189,7 +236,7 @@ For the top, release 1.1 replaces the netlist, the timing models, the
 parasitics, the DEF and the GDS, and keeps the abstract and the constraints
 ("kiruna-ceq equalizer: integration notes", section 11).
 
-5 Release 1.0
+6 Release 1.0
 =============
 
 Release 1.0 is the block ``ceq`` as signed off and handed to the modem top:
@@ -201,18 +248,19 @@ commit ccef1eb, which gave SIGNOFF PASS with nothing open. Run r07, from
 commit ec0a19e with the same layout, recorded the sign-off's figures and ran
 the DRC deck with its extra rules.
 
-6 Views
+7 Views
 =======
 
-``make handoff`` writes the views below from release 2.1's routed database
-into ``build/handoff-2.1``, with a manifest of their checksums, the commit and
-the run. ``make handoff-2.0``, ``make handoff-1.0``, ``make handoff-1.1`` and
-``make handoff-1.2`` write the earlier releases' bundles into
-``build/handoff-2.0``, ``build/handoff``, ``build/handoff-1.1`` and
-``build/handoff-1.2``. The abstract and the timing models are also committed,
-under ``views/`` for release 1.0 and ``views/1.1/``, ``views/1.2/``,
-``views/2.0/`` and ``views/2.1/`` for the others, and each release's sign-off
-proves its own equal to the layout on every run.
+``make handoff`` writes the views below from release 2.2's routed database
+into ``build/handoff-2.2``, with a manifest of their checksums, the commit and
+the run. ``make handoff-2.1``, ``make handoff-2.0``, ``make handoff-1.0``,
+``make handoff-1.1`` and ``make handoff-1.2`` write the earlier releases'
+bundles into ``build/handoff-2.1``, ``build/handoff-2.0``, ``build/handoff``,
+``build/handoff-1.1`` and ``build/handoff-1.2``. The abstract and the timing
+models are also committed, under ``views/`` for release 1.0 and
+``views/1.1/``, ``views/1.2/``, ``views/2.0/``, ``views/2.1/`` and
+``views/2.2/`` for the others, and each release's sign-off proves its own
+equal to the layout on every run.
 
 =======================  ==================================================
 View                     File
@@ -231,7 +279,7 @@ Parasitics               ``spef/ceq_slow.spef``, ``spef/ceq_typical.spef``,
 How the top uses each view is given in "kiruna-ceq equalizer: integration
 notes", section 10.
 
-7 Changes since the first sign-off
+8 Changes since the first sign-off
 ==================================
 
 The changes since run r05 are listed below.
@@ -249,10 +297,35 @@ The changes since run r05 are listed below.
 * The hand-off bundle stands alone, with parasitics and models extracted as
   the sign-off times each corner, and an abstract with antenna data.
 
-8 Known limitations
+9 Known limitations
 ===================
 
-8.1 Release 2.1
+9.1 Release 2.2
+---------------
+
+The following are known and open in release 2.2.
+
+* The port timing models miss their aim against release 2.0's at 3,541 arcs
+  and pin capacitances at the three corners (up to 1,945 ps on
+  ``scan_out[3]``, 832 ps on ``apb_prdata[3]`` and 588 ps on ``smp_a1_q[7]``
+  at the slow corner). The port registers, the logic behind the port cells
+  and the scan chain ends keep release 2.1's places, since moving them broke
+  the timing around them, and 135 of the 250 port registers arrive more than
+  50 ps from their release 2.0 counterpart. The top times its boundary paths
+  again with release 2.2's models. The miss stands on the pending list.
+* Release 2.0's first ``clk`` tree cell, an inverter, is not put ahead of the
+  delay chain (review finding M4), since with its second inverter it would
+  move the mean ``clk`` arrival out of its window, so ``clk``'s pin
+  capacitance stays 35% below release 2.0's at the fast corner.
+* The ``pclk`` registers behind the response gate arrive up to 0.14 ns later
+  than in release 2.0 at the slow corner, so not every ``pclk`` register is
+  within 50 ps, and the ``pclk`` pin's period arcs differ by up to 0.79 ns.
+* The release run of all six configurations with the release bars has not
+  been made for release 2.2.
+* The limitations of release 2.1 below hold for release 2.2, except the
+  model timing at ``pe_last``, which release 2.2 closes.
+
+9.2 Release 2.1
 ---------------
 
 The following are known and open in release 2.1.
@@ -264,7 +337,8 @@ The following are known and open in release 2.1.
   is placed and routed anew and its tree rebuilt, so the port paths and each
   port register's clock arrival (-372 ps to +141 ps) change. The top times its
   boundary paths again with release 2.1's models. The miss stands on the
-  pending list.
+  pending list. Release 2.2 brings the models closer to release 2.0's, but
+  does not meet the aim either (section 9.1).
 * Timed by its own models, release 2.1's bundle gives port setup slack 33.9
   ps (slow) and 30.3 ps (typical) below the sign-off's, on the ``pe_last``
   input, against the hand-off check's tolerance of 20 ps. The models are
@@ -272,8 +346,10 @@ The following are known and open in release 2.1.
   um from its pin, so the port's wire counts into the pin capacitance of the
   model. A trial change on the routed database that moves the port cells
   and their edge diodes to release 2.0's places agrees within 16.1 ps and
-  leaves the clock arrivals, setup and hold as they are (run r29). It is not
-  yet taken into release 2.1, and the miss stands on the pending list.
+  leaves the clock arrivals, setup and hold as they are (run r29). Release
+  2.1 keeps its layout, and the miss stands on the pending list. Release
+  2.2 takes the change and is the fix: its models agree with its own
+  sign-off within 20 ps at every corner (run r30).
 * The root delays were set on the final layout. A change that moves the
   placement moves the tree's latency by up to 0.3 ns, and the delays must be
   set again.
@@ -294,7 +370,7 @@ The following are known and open in release 2.1.
   extraction, the timing models, LVS, power and antennas across the block's
   edge hold for release 2.1 as well.
 
-8.2 Release 2.0
+9.3 Release 2.0
 ---------------
 
 The following are known and open in release 2.0.
@@ -339,7 +415,7 @@ The following are known and open in release 2.0.
 * The limitations below on extraction, the timing models, LVS, power and
   antennas across the block's edge hold for release 2.0 as well.
 
-8.3 Releases 1.0 to 1.2
+9.4 Releases 1.0 to 1.2
 -----------------------
 
 The following are known and open in releases 1.0, 1.1 and 1.2, except where

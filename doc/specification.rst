@@ -588,3 +588,46 @@ Total          37.57 mW     31.45 mW
 The macros' accesses are fixed by the schedule and stay as they are. Gates on
 the datapath banks and downsizing off the critical paths were tried and not
 taken (run r25).
+
+11 Release 2.2
+==============
+
+Release 2.2 is release 2.1 changed on its routed database, so that its port
+timing comes closer to release 2.0's, for a top that closed its boundary on
+release 2.0's timing models. Its RTL, netlist logic, clock tree, outline and
+pins are release 2.1's, and so is its function.
+
+11.1 Interface logic
+--------------------
+
+The interface logic is traced in mode ``func`` with ``scan_en`` and
+``scan_mode`` at 0: each port's cell and edge diode, the first register
+behind each input and the last ahead of each output, and the unregistered
+logic between them, which includes the APB decode and the clock gates whose
+enable comes from a port. Every register and gate on ``pclk`` joins it as the
+register file's cluster. Scan chain ends, the scan port cells and the clock
+roots are left out. Each item is paired with its release 2.0 counterpart in
+``flow/v22/interface_2.0.tcl``, which ``make v22-interface`` generates from
+both routed databases.
+
+11.2 Change
+-----------
+
+The change runs in six steps on release 2.1's routed database, each of which
+legalizes, routes again the nets it touched and saves a database.
+
+1. Places. Each port cell stands at release 2.0's port cell's place, with its
+   edge diode beside it. Registers and logic keep their places, since moving
+   them stretched the nets to the cells around them.
+2. Clock connections. Nothing moves in the released change, and only a
+   setup repair runs, which leaves the interface cells alone.
+3. Cells. Each port cell takes release 2.0's master, 19 of them delay cells.
+4. Arrivals. Each port register's clock arrival is aimed at its release 2.0
+   counterpart's, from the extracted arrivals of step 3. A few connections
+   are timed for each register outside 15 ps, each nearby leaf of its own
+   clock source without an SRAM, directly or behind a buffer or delay cell
+   of its own, and the nearest to the aim is kept while the clock's mean
+   arrival stays within 30 ps of release 2.0's.
+5. Hold in mode ``func`` and 6. hold in mode ``shift``, at both corners, by
+   delay cells on data pins, on the extracted parasitics of the step before,
+   with the port cells held.

@@ -45,6 +45,7 @@ r26   276430b  sign-off   35,818  484     +1.417     0         +0.076         0 
 r27   f56bac0  RTL (q)    35,818  n/a     n/a        n/a       n/a            n/a        n/a      n/a         r27
 r28   87946ca  release    35,818  484     +1.417     0         +0.076         0          0 (e)    843,473     r28 (s)
 r29   87946ca  trial (r)  35,818  484     +1.438     0         +0.030         0          n/a      840,106     r29
+r30   a9479be  ECO (t)    35,818  484     +1.417     0         +0.076         n/a        0        843,954     r30
 ====  =======  =========  ======  ======  =========  ========  =============  =========  =======  ==========  ======
 
 Commit is that of the project tree, and the RTL of r02b to r04 is that of
@@ -151,6 +152,16 @@ to 2.0 gave those of r12 and r17. It rebuilt the routed DEFs of releases 1.0
 to 2.0 equal to run r23's and release 2.1's equal to run r26's. Its make
 target failed on release 2.1's two own-check misses alone.
 
+Run r30 belongs to release 2.2, release 2.1 changed for release 2.0's port
+timing.
+
+(t) Release 2.2's change on release 2.1's routed database in six steps, with
+the sign-off of its own configuration and its figures recorded. Cells are
+those of release 2.1's synthesis, which the change keeps. Its first try,
+which moved every interface cell, and three tries of its arrivals step were
+judged on their own and are given in the r30 record, with each step's
+figures. The incremental routes print no overflow table.
+
 Release 1.0's RTL is frozen at commit 2506cee. The rtl folder has not
 changed since, and every later RTL change names its reason (a report, a
 review finding or a failing test). Release 2.0's RTL is frozen with the
@@ -222,3 +233,6 @@ folder of commit d6d8e6f, the RTL of runs r25 to r27. Its outline is release
 * r29: release 2.1's port cells at release 2.0's places, the cause of the
   models' pessimism at ``pe_last``, three trial layouts and a trial change
   on the routed database that closes it (r29_port_cells.rst)
+* r30: release 2.2's change on release 2.1's routed database, its tries, the
+  figures of each step, the sign-off with its figures recorded and the own
+  checks (r30_release_2.2.rst)
