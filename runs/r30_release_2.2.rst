@@ -15,7 +15,9 @@ interface). The final layout was signed off with its figures recorded,
 ``signoff run signoff/ceq_v22.toml -j 8 --record``, and its own checks and
 bundle timing followed (``make v22-release-checks``, ``make
 handoff-2.2-check``). The release run of all six configurations was not made
-in this session.
+in this session. CI (``.ci/run`` from a clean clone with an empty HOME)
+passed its 31 steps in 598 s at commit fb63376, release 2.2's function and
+early sign-off among them.
 
 2 Interface list
 ================
@@ -183,7 +185,10 @@ counts, with the DRC deck's extra rules, and wrote release 2.2's 17 figures
 to ``runs/signoff.csv``. The routed DEF has the SHA-256
 ab9941ed9a352db653c50855cf9b253602d5601792072eef700de02bff5eb4a3. An earlier
 run on try 5's layout, before the edge diodes were set beside their cells,
-had also passed (31.53 mW, +1.417 ns, +0.075 ns).
+had also passed (31.53 mW, +1.417 ns, +0.075 ns). ``make v22-gds
+V22_BUILD=build/v22-repro``, run afterwards from the committed files into an
+empty folder, rebuilt the routed DEF byte-equal in 2 minutes, release 2.0's
+reference arrivals and the cells step's extracted arrivals included.
 
 .. code-block:: text
 
