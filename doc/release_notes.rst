@@ -320,8 +320,9 @@ The following are known and open in release 2.2.
 * The ``pclk`` registers behind the response gate arrive up to 0.14 ns later
   than in release 2.0 at the slow corner, so not every ``pclk`` register is
   within 50 ps, and the ``pclk`` pin's period arcs differ by up to 0.79 ns.
-* The release run of all six configurations with the release bars has not
-  been made for release 2.2.
+* Release 2.2 was signed off with the release bars alone (run r30), and the
+  release run of all six configurations from a clean checkout has not been
+  made for it.
 * The limitations of release 2.1 below hold for release 2.2, except the
   model timing at ``pe_last``, which release 2.2 closes.
 

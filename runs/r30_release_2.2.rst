@@ -12,10 +12,10 @@ v22-judge STEP=...``: the sign-off's parasitics and slack checks, the step's
 bundle of timing models timed against that sign-off, and the drop-in checks
 against ``views/2.0`` (mean and per-register clock arrivals, models by
 interface). The final layout was signed off with its figures recorded,
-``signoff run signoff/ceq_v22.toml -j 8 --record``, and its own checks and
-bundle timing followed (``make v22-release-checks``, ``make
-handoff-2.2-check``). The release run of all six configurations was not made
-in this session. CI (``.ci/run`` from a clean clone with an empty HOME)
+``signoff run signoff/ceq_v22.toml -j 8 --record``, and then with the
+release bars, and its own checks and bundle timing followed (``make
+v22-release-checks``, ``make handoff-2.2-check``). The release run of all six
+configurations from a clean checkout was not made in this session. CI (``.ci/run`` from a clean clone with an empty HOME)
 passed its 31 steps in 598 s at commit fb63376, release 2.2's function and
 early sign-off among them.
 
@@ -204,6 +204,21 @@ reference arrivals and the cells step's extracted arrivals included.
    figures: ... cell_area_um2=8.4395e+05 wire_length_um=3.2065e+06 power_mw=31.532 period_ns=8.68 setup_slack_ns=1.4172 hold_slack_ns=0.075877 ...
    SIGNOFF PASS ceq_v22: 31 passed; not applicable: levels, faults, record
 
+The same layout was then signed off with the release bars, ``signoff run
+signoff/ceq_v22.toml -j 8 --release`` at commit 8f29ca7, in 40
+minutes, with nothing open and every figure within 2% of the recorded row.
+A release of over 10,000 cells leaves the DRC deck's extra rules out, which
+the recorded run passed:
+
+.. code-block:: text
+
+   PASS  rtl          7 of 7 items passed, 1730 s
+   PASS  lvs          12 of 12 items passed, 1846 s
+   PASS  drc          3 of 3 items passed, 1861 s
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS ceq_v22: 32 passed; not applicable: levels, faults
+
 The frozen check found release 2.1's logic, pins, pin order and outline
 unchanged, and the change's own counts (33 cells added, 0 removed, 47
 resized, 194 moved, 499 nets routed again) within the goals, which were set
@@ -327,4 +342,6 @@ models' pessimism of release 2.1 at ``pe_last`` is gone:
 * Not every ``pclk`` register lies within 50 ps of release 2.0's arrival
   (those under the response gate arrive up to 0.14 ns late at the slow
   corner).
-* The release run of all six configurations was not made.
+* The release run of all six configurations from a clean checkout was not
+  made. Release 2.2 alone was signed off with the release bars in the working
+  tree.
