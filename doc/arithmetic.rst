@@ -39,7 +39,9 @@ about 8 dB of headroom before saturation.
 ------------------------
 
 A product is the exact complex product of two 16-bit operands, either of which
-may be conjugated. A value is stored through the narrowing rule
+may be conjugated. A conjugated operand is exact, and only a stored adjoint
+saturates, so step 5 takes D\ :sup:`H` from D and not from the adjoint stored
+for step 4. A value is stored through the narrowing rule
 
     narrow(*a*, *s*) = saturate\ :sub:`16`\ (floor((*a* + 2\ :sup:`s-1`) / 2\ :sup:`s`))
 

@@ -225,7 +225,7 @@ D5     The plan's floorplan table put the backward    minor     Release 2.0 star
        uses 829.92 um
 D6     The plan said every set keeps the same update  minor     Reworded: every update takes exactly as many    the locked testbench, which checks
        time; it follows the tap store's phase                   clocks as in release 1.2.                       ``pe_ready`` in the exact cycle;
-       (16,540 to 17,069 clocks)                                                                                ``make compare`` (run r19)
+       (16,540 to 17,070 clocks)                                                                                ``make compare`` (run r19)
 D7     A new outline and new pin positions differ     minor     Release 2.0 is handed off as a new abstract,    release 2.0's views check (``make
        from release 1.x's hand-off                              and the integration notes say what changes for  v2-release-checks``) and the
                                                                 the top.                                        integration notes, section 14, with

@@ -91,8 +91,8 @@ has the window of cycles *c*\ :sub:`0` + 30\ *k* - 15 to *c*\ :sub:`0` + 30\ *k*
 late tolerance. Each position is filled as follows:
 
 * A chip completed in the window is written at position *k*.
-* A second chip completed in the same window is dropped and counted as a sample
-  overrun.
+* Every chip after the first completed in the same window is dropped and
+  counted as a sample overrun.
 * A window with no completed chip writes an all-zero chip at position *k*,
   without a slot marker, and counts a sample underrun.
 
@@ -212,7 +212,8 @@ At an output slot boundary the tap store swaps its halves if the shadow-complete
 flag is set in cycle *c*\ :sub:`0` + 30\ *k* + 15, which means that the last
 tap of the update was written in an earlier cycle. The swap makes the shadow
 taps active for this output and the following ones, clears the shadow-complete
-flag, and sets the taps-active status bit. A set whose last tap misses the
+flag, and sets the taps-active status bit. A word taken in the cycle of a swap
+goes to the half that becomes the shadow half. A set whose last tap misses the
 boundary waits for the next one. A newer set overwrites a complete set that was
 never swapped in. A boundary with the flag clear keeps the current taps.
 
@@ -251,7 +252,10 @@ access started in that time waits and then completes as a normal access, with
 its read data and error taken in the cycles while it waits. An APB reset alone
 returns the registers to their reset values, and these are then transferred to
 the core like a write. The core keeps running with its old configuration until
-that transfer completes.
+that transfer completes. The reset values are in force in the core no later
+than 16 ``pclk`` cycles plus 16 ``clk`` cycles after ``presetn`` rises, and a
+write whose transfer has not completed when ``presetn`` falls may never take
+effect.
 
 7 Registers
 ===========
@@ -290,6 +294,8 @@ Address  Name            Access  Reset       Contents
                                              saturating at 65,535
 =======  ==============  ======  ==========  =========================================
 
+Bits that the table does not name read zero.
+
 A write to BUF_DELAY, DEC_DELAY or SCALE is legal only when the whole 32-bit
 value lies in the legal range. The buffer-delay range keeps all twelve lag reads
 within the 1,024 chips held and behind the write. A legal write that repeats the
@@ -321,7 +327,9 @@ the request low. The transfer register does not change while the request and
 the acknowledge are both high, so every read returns one set of values that the
 core held in one ``clk`` cycle, never a mix of old and new bits. A read returns
 the core's values of at most 24 ``pclk`` cycles earlier, where only the time in
-which the core is out of reset is counted.
+which the core is out of reset is counted. The ``clk`` cycle in which a STATUS
+bit or a count of EVENTS or UPDATE_CLOCKS follows its event is free within
+three cycles.
 
 The core's request synchronizer and acknowledge have no reset, and neither has
 the transfer register. While the core is in reset it never loads the transfer

@@ -38,7 +38,7 @@ Port models against release       within 50 ps     3,541 misses, up to      r30
                                                    not met
 Models against own sign-off       within 20 ps     within 10.3 ps           r30
 Chip interval, latency            30, 1,970        30, 1,970 clocks         r30
-Tap update                        at most 20,000   at most 17,062 clocks    r30
+Tap update                        at most 20,000   largest read 17,062      r30
 ================================  ===============  =======================  =====
 
 The bundle's own timing models now agree with its sign-off within 20 ps at
@@ -86,7 +86,7 @@ release 2.0's, slow and fast                       ``clk``, +21 and -3 ps
 Port models against release       within 50 ps     up to 1,943 ps and       r26
 2.0's                             and 10%          6,916%, not met
 Chip interval, latency            30, 1,970        30, 1,970 clocks         r26
-Tap update                        at most 20,000   at most 17,069 clocks    r26
+Tap update                        at most 20,000   largest read 17,069      r26
 ================================  ===============  =======================  =====
 
 The power comes down in three steps, each judged by the sign-off's power
@@ -148,7 +148,7 @@ Die                               2,619,820 to     2,619,830 um2           r23
                                   2,619,840 um2
 Starting utilization              56%              56.12%                  r23
 Chip interval, latency            30, 1,970        30, 1,970 clocks        r23
-Tap update                        at most 20,000   at most 17,069 clocks   r23
+Tap update                        at most 20,000   largest read 17,069     r23
 Standard-cell area                                 855,646 um2             r23
 Static IR drop, VDD and VSS       at most 3%       0.051%, 0.048%          r23
 ================================  ===============  ======================  =====
