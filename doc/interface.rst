@@ -103,11 +103,18 @@ refer to. The schedule runs on until the next core reset.
 ---------
 
 A slot is 2,560 chip positions. Position 0 starts slot 0. A later position
-starts a slot when 2,560 positions have passed since the last slot start, or
-when its chip carried ``smp_slot`` and at least 1,024 positions have passed
-since the last slot start. A marker less than 1,024 positions after the last
-slot start is ignored. The marker lets the modem align the tap swaps to the
-radio slot, and lets a test use shorter slots.
+starts a slot when its chip carried ``smp_slot`` (a marker) and at least 1,024
+positions have passed since the last slot start. A position also starts a slot
+when 2,560 positions have passed since the last slot start or since the last
+marker that started no slot, whichever came later.
+
+A marker less than 1,024 positions after the last slot start starts no slot,
+but the count restarts from it. Markers every 2,560 positions therefore start
+every slot from the second marker on, whatever the phase of the first, and
+markers every 1,024 positions or more start every slot from the first marker at
+least 1,024 positions after a slot start. Every slot is at least 1,024
+positions long, so longer than any buffer delay. The marker lets the modem
+align the tap swaps to the radio slot, and lets a test use shorter slots.
 
 4 East port: chips
 ==================
@@ -183,12 +190,13 @@ dropped.
 
 The handshake of the 97th word, with ``pe_last``, starts a tap update. Let it
 take place in cycle *h*. The decision delay is taken from the core's
-configuration in that cycle and holds for the whole update. ``pe_ready`` is low
-in cycles *h* + 1 to *h* + *U* and high again in cycle *h* + *U* + 1, where the
-last tap of the update is written to the shadow half of the tap store in cycle
-*h* + *U*. The register UPDATE_CLOCKS then reads *U*. *U* is at most 20,000.
-Only one set is in flight at a time, so a set arriving during an update waits
-on ``pe_ready``.
+configuration in that cycle and holds for the whole update. The last tap of
+the update is written to the shadow half of the tap store in cycle *h* + *U*,
+and the register UPDATE_CLOCKS then reads *U*. *U* is at most 20,000.
+``pe_ready`` is low from cycle *h* + 1 until the set is swapped in, and high
+again in the cycle after its swap (section 5.3). Only one set is in flight at a
+time, so a set arriving during an update, or while a complete set waits for
+its slot boundary, waits on ``pe_ready``.
 
 The taps of an update are those that the document "kiruna-ceq equalizer: tap
 arithmetic" gives for the set and the decision delay. They are written as 24
@@ -196,9 +204,8 @@ words, one for each lag and stream. The tap store takes a word in any cycle up
 to and including *c*\ :sub:`0` + 1, and after that only in cycles
 *c*\ :sub:`0` + 30\ *k* + 13 to *c*\ :sub:`0` + 30\ *k* + 18. The first word
 of an update is offered in cycle *h* + 16,356, and each later word 8 cycles
-after the one before it was taken. The first word taken clears the
-shadow-complete flag and the last sets it, each from the cycle after the one
-in which it is taken.
+after the one before it was taken. The last word sets the shadow-complete flag
+from the cycle after the one in which it is taken.
 
 5.3 Slot boundary and swap
 --------------------------
@@ -212,10 +219,14 @@ At an output slot boundary the tap store swaps its halves if the shadow-complete
 flag is set in cycle *c*\ :sub:`0` + 30\ *k* + 15, which means that the last
 tap of the update was written in an earlier cycle. The swap makes the shadow
 taps active for this output and the following ones, clears the shadow-complete
-flag, and sets the taps-active status bit. A word taken in the cycle of a swap
-goes to the half that becomes the shadow half. A set whose last tap misses the
-boundary waits for the next one. A newer set overwrites a complete set that was
-never swapped in. A boundary with the flag clear keeps the current taps.
+flag, and sets the taps-active status bit. ``pe_ready`` rises in cycle
+*c*\ :sub:`0` + 30\ *k* + 16, unless the core is in reset or fetching its
+configuration. A boundary with the flag clear keeps the current taps.
+
+A set whose last tap misses the boundary waits for the next one. No new set is
+taken while it waits, so every complete set is swapped in at the first
+boundary after it completes, and the active taps never mix two sets. No tap
+word is taken while the flag is set, and so none in the cycle of a swap.
 
 After a core reset the taps are not active until the first swap, and the tap
 store holds whatever the macro held.

@@ -258,6 +258,7 @@ module ceq
   logic         tap_last;
   logic [63:0]  tap_data;
   logic         output_valid;
+  logic         swap_pending;
 
   ceq_tap_store u_tap_store (
     .clk               (clk),
@@ -279,7 +280,8 @@ module ceq
     .tap_data          (tap_data),
     .output_valid      (output_valid),
     .taps_active       (taps_active),
-    .shadow_complete   (shadow_complete)
+    .shadow_complete   (shadow_complete),
+    .swap_pending      (swap_pending)
   );
 
   // ---------------------------------------------------------------------------
@@ -323,6 +325,7 @@ module ceq
     .shadow_index  (shadow_index),
     .shadow_data   (shadow_data),
     .shadow_ready  (shadow_ready),
+    .swap_pending  (swap_pending),
     .update_busy   (update_busy),
     .update_count  (update_count),
     .dropped_sets  (dropped_sets),

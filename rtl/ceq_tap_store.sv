@@ -33,7 +33,8 @@ module ceq_tap_store
 
   // Status
   output logic         taps_active,
-  output logic         shadow_complete
+  output logic         shadow_complete,
+  output logic         swap_pending
 );
 
   localparam logic [4:0] LAST_INDEX = 5'(LAGS * STREAMS - 1);
@@ -83,6 +84,7 @@ module ceq_tap_store
   assign shadow_write     = shadow_valid && shadow_slot;
   assign swap             = swap_slot && position_boundary && shadow_complete;
   assign next_active_half = active_half ^ swap;
+  assign swap_pending     = shadow_complete && !swap;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -97,7 +99,7 @@ module ceq_tap_store
       end
       if (shadow_write && (shadow_index == LAST_INDEX)) begin
         shadow_complete <= 1'b1;
-      end else if (swap || (shadow_write && (shadow_index == 5'd0))) begin
+      end else if (swap) begin
         shadow_complete <= 1'b0;
       end
       if (write_slot) begin

@@ -154,18 +154,24 @@ module ceq_ingest
   // Position write
   // ---------------------------------------------------------------------------
 
-  // An empty window writes a zero chip without its marker
+  // An empty window writes a zero chip without its marker. A marker too soon
+  // after a slot start starts no slot, but the count restarts from it, so that
+  // markers of any phase take over the slot starts from the second one on.
+  // Every slot is then longer than any buffer delay.
   localparam int MARKER_SPACING = 1024;
 
-  logic slot_start;
+  logic        marker;
+  logic        slot_start;
+  logic [11:0] count_age;
   logic position_enable;
   logic position_clk;
 
   assign write_request = write_slot;
   assign write_data    = held ? held_data : '0;
+  assign marker        = held && held_slot;
   assign slot_start    = !slot_known
-                         || (slot_age >= 12'(SLOT_CHIPS))
-                         || (held && held_slot && (slot_age >= 12'(MARKER_SPACING)));
+                         || (count_age >= 12'(SLOT_CHIPS))
+                         || (marker && (slot_age >= 12'(MARKER_SPACING)));
 
   // The position registers have a reset, so their gate also opens while the
   // reset is asserted. A reset held from power-up has no edge of its own.
@@ -183,12 +189,14 @@ module ceq_ingest
       write_position    <= '0;
       written_positions <= '0;
       slot_age          <= '0;
+      count_age         <= '0;
       slot_known        <= 1'b0;
     end else begin
       write_position    <= write_position + 10'd1;
       written_positions <= (written_positions == 10'(BUFFER_CHIPS - 1)) ? written_positions
                                                                         : written_positions + 10'd1;
       slot_age          <= slot_start ? 12'd1 : slot_age + 12'd1;
+      count_age         <= (slot_start || marker) ? 12'd1 : count_age + 12'd1;
       slot_known        <= 1'b1;
     end
   end

@@ -20,6 +20,7 @@ module ceq_pe_intake (
   output logic [31:0] path_data,
 
   input  logic        update_done,
+  input  logic        swap_pending,
   output logic        update_busy,
   output logic [4:0]  update_delay,
   output logic [7:0]  update_count,
@@ -70,7 +71,7 @@ module ceq_pe_intake (
       end else if (update_done) begin
         update_busy <= 1'b0;
       end
-      pe_ready <= port_open & ~set_complete & (~update_busy | update_done);
+      pe_ready <= port_open & ~set_complete & ~update_busy & ~swap_pending;
     end
   end
 
