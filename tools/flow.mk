@@ -47,7 +47,7 @@ endef
 
 FLOOR_SCRIPTS  ?= flow/config.mk flow/floorplan.tcl flow/scan_swap.tcl flow/macros.tcl \
                   flow/pdn.tcl flow/tracks.tcl flow/fastroute.tcl
-PLACE_SCRIPTS  ?= flow/scan_stitch.tcl flow/pins.tcl
+PLACE_SCRIPTS  ?= flow/scan_stitch.tcl flow/v13/pins.tcl flow/v13/pins_1.0.tcl
 RESIZE_SCRIPTS ?= flow/spares.tcl
 CTS_SCRIPTS    ?= flow/clock_repair.tcl
 GRT_SCRIPTS    ?= flow/edge_diodes.tcl

@@ -7,7 +7,7 @@ UNIT_SIMULATOR   := poppy verilate
 STATUS_SIMULATOR := poppy sim --top status_tb --timescale 1ns/1ps --threads 1 --seed 1
 MAC_SIMULATOR    := poppy sim --top mac_tb --timescale 1ns/1ps --threads 1
 
-.PHONY: unit-solver unit-solver-v2 unit-mac test-status test-status-1.1 test-status-release test-status-v2
+.PHONY: unit-solver unit-solver-v2 unit-mac test-status test-status-v2
 
 unit-solver:
 	SOLVER_SIMULATOR="$(UNIT_SIMULATOR)" SOLVER_BUILD=build/solver python3 tests/unit/solver/run.py
@@ -16,15 +16,15 @@ unit-solver-v2:
 	SOLVER_SIMULATOR="$(UNIT_SIMULATOR)" SOLVER_BUILD=build/solver-v2 python3 tests/unit/solver/run.py --rtl rtl/v2
 
 # ------------------------------------------------------------------------------
-# MAC unit against release 1.2's
+# MAC unit against release 1.x's
 # ------------------------------------------------------------------------------
 
-# Release 2.0's MAC unit moves registers, so it is compared with release 1.2's
+# Release 2.x's MAC unit moves registers, so it is compared with release 1.x's
 # unit in simulation, clock by clock, at two seeds. MAC_ARGS=+over_range adds a
 # sum beyond the schedule's range, which must fail.
-unit-mac: eco-rtl-1.2
+unit-mac:
 	@mkdir -p build/mac
-	sed 's/^module ceq_cmac /module ceq_cmac_reference /' $(ECO_1_2)/rtl/ceq_cmac.sv > build/mac/ceq_cmac_reference.sv
+	sed 's/^module ceq_cmac /module ceq_cmac_reference /' rtl/ceq_cmac.sv > build/mac/ceq_cmac_reference.sv
 	for seed in 1 2; do \
 	  $(MAC_SIMULATOR) rtl/v2/ceq_cmac.sv rtl/v2/ceq_clock_gate.sv tests/unit/solver/clock_gate_cell.sv \
 	    build/mac/ceq_cmac_reference.sv tests/unit/mac/mac_tb.sv \
@@ -37,22 +37,11 @@ unit-mac: eco-rtl-1.2
 # Status handshake
 # ------------------------------------------------------------------------------
 
-test-status: eco-rtl-1.2
-	python3 tests/status/run.py --simulator "$(STATUS_SIMULATOR)" --log build/status/1.2.log \
-	  $(ECO_1_2)/rtl build/status/1.2
+test-status:
+	python3 tests/status/run.py --simulator "$(STATUS_SIMULATOR)" --log build/status/1.3.log \
+	  rtl build/status/1.3
 
-# Release 1.1's RTL must show P4 and release 1.0's P1, each in its own case
-# groups and nothing else. A simulation that gives no result fails these
-# targets too, because it is not a catch.
-test-status-1.1: eco-rtl
-	python3 tests/status/run.py --simulator "$(STATUS_SIMULATOR)" --log build/status/1.1.log \
-	  --expect-fault P4 $(ECO)/rtl build/status/1.1
-
-test-status-release:
-	python3 tests/status/run.py --simulator "$(STATUS_SIMULATOR)" --log build/status/release.log \
-	  --expect-fault P1 rtl build/status/release
-
-# Release 2.0 clocks the transfer register and the APB side's capture through
+# Release 2.x clocks the transfer register and the APB side's capture through
 # clock gates, with scan_en held low. STATUS_V2_RTL and STATUS_V2_OUT run the
 # test on another copy of the RTL.
 STATUS_V2_RTL ?= rtl/v2

@@ -6,11 +6,11 @@
 UNIT_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(shell grep -E '512x64|256x32|64x64' $(BUILD)/macros/slow_libs.txt 2>/dev/null)
 
-.PHONY: units-1.2 units-v2 unit-table
+.PHONY: units-1.3 units-v2 unit-table
 
-# Release 1.2's RTL is the patched copy; release 2.0's stands in rtl/v2
-units-1.2: eco-rtl-1.2 $(BUILD)/macros/macros.mk
-	$(MAKE) --no-print-directory unit-table UNIT_DESIGN=eco/design_1.2.json UNIT_OUT=build/units-1.2
+# Release 1.3's RTL stands in rtl, and release 2.3's base in rtl/v2
+units-1.3: $(BUILD)/macros/macros.mk
+	$(MAKE) --no-print-directory unit-table UNIT_DESIGN=design.json UNIT_OUT=build/units-1.3
 
 units-v2: $(BUILD)/macros/macros.mk
 	$(MAKE) --no-print-directory unit-table UNIT_DESIGN=designs/ceq_v2.json UNIT_OUT=build/units-v2

@@ -1,11 +1,12 @@
 # ==============================================================================
 # v22.mk
-# Tool commands of release 2.2's change
+# Tool commands of release 2.3's port-timing change
 # ==============================================================================
 
-# The router changes release 2.1's routed database in five steps, each from
-# the database of the step before, on a pinned thread count. The flow's last
-# stage then writes the views and the GDS of the last step.
+# The router changes the routed database of release 2.1's flow in five steps,
+# each from the database of the step before, on a pinned thread count, as
+# release 2.2 changed release 2.1's. The flow's last stage then writes the
+# views and the GDS of the last step.
 V22_BUILD   ?= build/v22
 V22_THREADS := 8
 V22_START   := $(V21_BUILD)/orfs/results/ihp-sg13g2/ceq/base/6_final.odb
@@ -34,14 +35,22 @@ V22_DESIGN_OPTIONS :=
 # Interface list
 # ------------------------------------------------------------------------------
 
-# The interface logic of releases 2.1 and 2.0 in mode func, paired into
-# flow/v22/interface_2.0.tcl, which is committed
+# The interface logic of the routed database of release 2.1's flow and of
+# release 2.0's in mode func, paired into flow/v22/interface_2.0.tcl, which is
+# committed. Release 2.0's routed build is made by make v2-gds at commit
+# 109e92f, whose RTL is release 2.0's, and given as V22_INTERFACE_REFERENCE.
+V22_INTERFACE_REFERENCE ?= build/v2
+
 .PHONY: v22-interface
 
-v22-interface: v21-gds v2-gds
+v22-interface: v21-gds
 	@mkdir -p $(V22_BUILD)/interface
+	@test "$$(sha256sum < $(V22_INTERFACE_REFERENCE)/final.def | cut -c1-64)" = \
+	  b7c84e832e745408c27be68c540f70fdfbfeea465293d2665c64e99008b84fc8 \
+	  || { echo "v22-interface: $(V22_INTERFACE_REFERENCE) does not hold release 2.0's routed DEF"; exit 1; }
 	for release in v2 v21; do \
-	  INTERFACE_DATABASE=build/$$release/orfs/results/ihp-sg13g2/ceq/base/6_final.odb INTERFACE_LIBS="$(V22_LIBS)" \
+	  build=$$(test $$release = v2 && echo $(V22_INTERFACE_REFERENCE) || echo $(V21_BUILD)); \
+	  INTERFACE_DATABASE=$$build/orfs/results/ihp-sg13g2/ceq/base/6_final.odb INTERFACE_LIBS="$(V22_LIBS)" \
 	    INTERFACE_SDC=constraints/ceq_func.sdc INTERFACE_PLACES=$(V22_BUILD)/interface/places_$$release.tsv \
 	    INTERFACE_LIST=$(V22_BUILD)/interface/interface_$$release.tsv \
 	    timeout 900 $(LAYOUT) -threads 2 -exit scripts/interface_logic.tcl > $(V22_BUILD)/interface/$$release.log 2>&1 \
@@ -50,7 +59,7 @@ v22-interface: v21-gds v2-gds
 	done
 	python3 scripts/interface_pairs.py --list $(V22_BUILD)/interface/interface_v21.tsv \
 	  --reference-list $(V22_BUILD)/interface/interface_v2.tsv --reference-places $(V22_BUILD)/interface/places_v2.tsv \
-	  --reference-def build/v2/final.def --start-def $(V21_BUILD)/final.def --out flow/v22/interface_2.0.tcl
+	  --reference-def $(V22_INTERFACE_REFERENCE)/final.def --start-def $(V21_BUILD)/final.def --out flow/v22/interface_2.0.tcl
 
 # ------------------------------------------------------------------------------
 # Steps of the change
