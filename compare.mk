@@ -13,26 +13,28 @@ COMPARE_JOBS        ?= 4
 COMPARE_V2_FILES    := $(wildcard rtl/v2/*.sv)
 COMPARE_SOURCES      = $(COMPARE)/sources.f
 
-.PHONY: compare compare-long compare-fault compare-2.1 compare-2.1-long compare-2.1-fault
+.PHONY: compare compare-long compare-fault compare-2.3 compare-2.3-long compare-2.3-fault
 
 # ------------------------------------------------------------------------------
 # Release pairs
 # ------------------------------------------------------------------------------
 
 # COMPARE_RELEASE names the candidate, and its predecessor is the reference.
-# READY lists what must be built before each side's RTL can be read. Of the
-# fault patches the first that applies to the candidate's RTL is taken, since
-# release 2.1's chip registers may or may not stand behind a gate.
+# Release 2.0 here is rtl/v2, release 2.0's RTL with the slot and swap rules
+# of releases 1.3 and 2.3. READY lists what must be built before each side's
+# RTL can be read. Of the fault patches the first that applies to the
+# candidate's RTL is taken, since release 2.3's chip registers may or may not
+# stand behind a gate.
 ifeq ($(COMPARE_RELEASE),2.0)
-COMPARE_REFERENCE        := 1.2
-COMPARE_REFERENCE_RTL    := $(COMPARE)/eco-1.2/rtl
-COMPARE_REFERENCE_DESIGN := eco/design_1.2.json
-COMPARE_REFERENCE_READY  := $(COMPARE)/release-1.2.stamp
+COMPARE_REFERENCE        := 1.3
+COMPARE_REFERENCE_RTL    := rtl
+COMPARE_REFERENCE_DESIGN := design.json
+COMPARE_REFERENCE_READY  := $(RTL_FILES)
 COMPARE_CANDIDATE_RTL    := rtl/v2
 COMPARE_CANDIDATE_DESIGN := designs/ceq_v2.json
 COMPARE_CANDIDATE_READY  := $(COMPARE_V2_FILES)
 COMPARE_FAULT_PATCHES    := tests/faults/compare_stream1_late.patch
-else ifeq ($(COMPARE_RELEASE),2.1)
+else ifeq ($(COMPARE_RELEASE),2.3)
 COMPARE_REFERENCE        := 2.0
 COMPARE_REFERENCE_RTL    := rtl/v2
 COMPARE_REFERENCE_DESIGN := designs/ceq_v2.json
@@ -42,31 +44,26 @@ COMPARE_CANDIDATE_DESIGN := designs/ceq_v21.json
 COMPARE_CANDIDATE_READY  := $(V21_BUILD)/rtl/patched
 COMPARE_FAULT_PATCHES    := tests/faults/compare_stream1_late.patch
 else
-$(error compare.mk: no comparison for release $(COMPARE_RELEASE), only 2.0 and 2.1)
+$(error compare.mk: no comparison for release $(COMPARE_RELEASE), only 2.0 and 2.3)
 endif
 
 COMPARE_RENAME := --reference $(COMPARE_REFERENCE_RTL) --reference-design $(COMPARE_REFERENCE_DESIGN) \
   --reference-release $(COMPARE_REFERENCE) --candidate-design $(COMPARE_CANDIDATE_DESIGN) \
   --candidate-release $(COMPARE_RELEASE)
 
-# Release 2.1 against release 2.0 runs the same targets in its own folder,
-# with its own copy of the patched RTL
-COMPARE_2_1 := COMPARE=build/compare-2.1 COMPARE_RELEASE=2.1 V21_BUILD=build/compare-2.1
+# Release 2.3 against rtl/v2 runs the same targets in its own folder, with
+# its own copy of the patched RTL
+COMPARE_2_3 := COMPARE=build/compare-2.3 COMPARE_RELEASE=2.3 V21_BUILD=build/compare-2.3
 
-compare-2.1 compare-2.1-long compare-2.1-fault:
-	$(MAKE) --no-print-directory $(COMPARE_2_1) $(subst -2.1,,$@)
+compare-2.3 compare-2.3-long compare-2.3-fault:
+	$(MAKE) --no-print-directory $(COMPARE_2_3) $(subst -2.3,,$@)
 
 # ------------------------------------------------------------------------------
 # Sources
 # ------------------------------------------------------------------------------
 
-# Release 1.2's patched RTL is made by its own rule, in this folder. The
-# reference's modules and packages are then renamed, since both tops are
+# The reference's modules and packages are renamed, since both tops are
 # named ceq.
-$(COMPARE)/release-1.2.stamp: $(RTL_FILES) $(ECO_PATCH) $(ECO_1_2_PATCH) tb/ceq_tb.sv $(wildcard model/*.py)
-	$(MAKE) --no-print-directory eco-rtl-1.2 ECO_1_2=$(COMPARE)/eco-1.2
-	touch $@
-
 $(COMPARE)/sources.f: $(COMPARE_REFERENCE_READY) $(COMPARE_CANDIDATE_READY) tests/compare/rename.py \
                       $(COMPARE_REFERENCE_DESIGN) $(COMPARE_CANDIDATE_DESIGN)
 	python3 tests/compare/rename.py $(COMPARE_RENAME) --candidate $(COMPARE_CANDIDATE_RTL) --out $(COMPARE)

@@ -1,6 +1,6 @@
 # ==============================================================================
 # v21.mk
-# Release 2.1's RTL, flow, checks and pictures by name
+# Release 2.x's patched RTL and release 2.1's flow
 # ==============================================================================
 
 # A build folder of its own may take the patches of one recovery step alone
@@ -14,7 +14,7 @@ V2_RTL      := $(wildcard rtl/v2/*.sv)
 # Patched copy of release 2.0's RTL
 # ------------------------------------------------------------------------------
 
-# Release 2.1's RTL is release 2.0's with the patches of rtl/v21 applied in
+# Release 2.3's RTL is that of rtl/v2 with the patches of rtl/v21 applied in
 # the order of their names
 .PHONY: v21-rtl
 
@@ -25,7 +25,7 @@ v21-rtl: $(V21_BUILD)/rtl/patched
 $(V21_BUILD)/rtl.sha: FORCE
 	@mkdir -p $(@D)
 	@{ sha256sum $(V2_RTL) $(V21_PATCHES) | sed 's/ .*//'; echo '$(V21_PATCHES)'; } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: release 2.1's RTL changed"; fi
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: release 2.3's RTL changed"; fi
 
 $(V21_BUILD)/rtl/patched: $(V21_BUILD)/rtl.sha
 	rm -rf $(V21_BUILD)/rtl
@@ -59,33 +59,22 @@ V21_FLOW := BUILD=$(V21_BUILD) DESIGN_JSON=$(V21_DESIGN) THREADS=8 FLOW_CONFIG=f
 
 V21_STAGES := v21-synth v21-floorplan v21-place v21-cts v21-grt v21-route v21-gds v21-ci-flow v21-equivalence
 
-.PHONY: $(V21_STAGES) v21-early v21-signoff
+.PHONY: $(V21_STAGES)
 
 $(V21_STAGES): $(V21_BUILD)/rtl/patched $(V21_DESIGN)
 	$(MAKE) --no-print-directory $(V21_FLOW) $(patsubst v21-%,%,$@)
-
-# ------------------------------------------------------------------------------
-# Early sign-off of the placed design
-# ------------------------------------------------------------------------------
-
-v21-early: $(V21_BUILD)/rtl/patched
-	$(MAKE) --no-print-directory $(V21_FLOW) $(V21_BUILD)/placed.def
-	signoff run signoff/ceq_v21.toml -j 8 --early $(V21_BUILD)/placed.def --out build/signoff/v21-early
 
 # ------------------------------------------------------------------------------
 # Power split of a routed layout
 # ------------------------------------------------------------------------------
 
 # The power check's groups, the flip-flops by unit from its instance table and
-# the clock tree's cells by level and purpose, for release 2.0's layout
-# (power-split-2.0), release 2.1's (power-split-2.1) or a step's build folder
-.PHONY: power-split power-split-2.0 power-split-2.1
+# the clock tree's cells by level and purpose, for release 2.3's layout
+# (power-split-2.3) or a step's build folder
+.PHONY: power-split power-split-2.3
 
-power-split-2.0:
-	$(MAKE) --no-print-directory power-split POWER_BUILD=build/v2 POWER_SIGNOFF=$(SIGNOFF_OUT)/ceq_v2 POWER_OUT=build/power-2.0
-
-power-split-2.1:
-	$(MAKE) --no-print-directory power-split POWER_BUILD=$(V21_BUILD) POWER_SIGNOFF=$(SIGNOFF_OUT)/ceq_v21 POWER_OUT=$(V21_BUILD)/power
+power-split-2.3:
+	$(MAKE) --no-print-directory power-split POWER_BUILD=$(V22_BUILD) POWER_SIGNOFF=$(SIGNOFF_OUT)/ceq_v23 POWER_OUT=$(V22_BUILD)/power
 
 power-split:
 	@mkdir -p $(POWER_OUT)
@@ -102,88 +91,13 @@ power-split:
 # Own checks on the layout
 # ------------------------------------------------------------------------------
 
-# Each check takes the latest stage of release 2.1's build
-.PHONY: v21-checks v21-release-checks v21-dropin-checks test-status-v21
+# Each check takes the latest stage of the build
+.PHONY: v21-checks test-status-v21
 
 v21-checks: $(V21_BUILD)/rtl/patched
 	$(MAKE) --no-print-directory -f checks/checks.mk check-withdrawn check-util check-read check-scan check-xprop \
 	  FLOW_BUILD=$(V21_BUILD) CHECK_DESIGN=$(V21_DESIGN) CHECK_BUILD=build/checks-v21
 
-# The status handshake test on release 2.1's RTL
+# The status handshake test on release 2.3's RTL
 test-status-v21: $(V21_BUILD)/rtl/patched
 	$(MAKE) --no-print-directory test-status-v2 STATUS_V2_RTL=$(V21_BUILD)/rtl STATUS_V2_OUT=build/status/v21
-
-# ------------------------------------------------------------------------------
-# Whole sign-off and own checks of the routed design
-# ------------------------------------------------------------------------------
-
-v21-signoff: v21-gds
-	signoff run signoff/ceq_v21.toml -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/ceq_v21
-	$(MAKE) --no-print-directory v21-release-checks
-
-# ------------------------------------------------------------------------------
-# Hand-off bundle
-# ------------------------------------------------------------------------------
-
-# Release 2.1's bundle keeps its target by name. It is a drop-in for release
-# 2.0.
-HANDOFF_2_1 := HANDOFF=build/handoff-2.1 HANDOFF_RESULTS=$(V21_BUILD)/orfs/results/ihp-sg13g2/ceq/base \
-  HANDOFF_DESIGN=$(V21_DESIGN) HANDOFF_VIEWS=views/2.1 HANDOFF_SIGNOFF=$(SIGNOFF_OUT)/ceq_v21
-
-.PHONY: handoff-2.1 handoff-2.1-check handoff-2.1-views
-
-handoff-2.1: v21-gds
-	$(MAKE) --no-print-directory handoff-bundle $(HANDOFF_2_1) HANDOFF_RUN=$(RUN)
-
-handoff-2.1-check:
-	$(MAKE) --no-print-directory handoff-bundle-check $(HANDOFF_2_1)
-
-handoff-2.1-views:
-	$(MAKE) --no-print-directory handoff-bundle-views $(HANDOFF_2_1)
-
-# ------------------------------------------------------------------------------
-# Own checks of the release
-# ------------------------------------------------------------------------------
-
-# The layout checks, the clock report, the edge diodes and the views against
-# the layout on the bundle of make handoff-2.1, then the bundle against release
-# 2.0's views as a drop-in
-v21-release-checks: v21-checks
-	$(MAKE) --no-print-directory -f checks/checks.mk check-clocks check-diodes check-views \
-	  FLOW_BUILD=$(V21_BUILD) CHECK_DESIGN=$(V21_DESIGN) CHECK_BUILD=build/checks-v21 \
-	  VIEWS_BUNDLE=build/handoff-2.1 VIEWS_RTL=$(V21_BUILD)/rtl/ceq.sv CLOCK_SPEF_DIR=build/handoff-2.1/spef
-	$(MAKE) --no-print-directory v21-dropin-checks
-
-v21-dropin-checks:
-	$(MAKE) --no-print-directory -f checks/checks.mk check-abstract check-arrivals check-models \
-	  CHECK_DESIGN=$(V21_DESIGN) DROPIN_BUNDLE=build/handoff-2.1 DROPIN_VIEWS=views/2.0 DROPIN_BUILD=build/checks-v21/dropin
-
-# ------------------------------------------------------------------------------
-# Port cell trial change
-# ------------------------------------------------------------------------------
-
-# The trial change of make v21-port-eco, signed off for parasitics and slack
-# alone, with its bundle timed against that sign-off and held to release
-# 2.0's arrivals and models. Every check runs, and the target fails at the
-# end if any of them failed.
-V21_PORT_ECO ?= build/v21-port-eco
-
-V21_PORT_ECO_BUNDLE := HANDOFF=build/handoff-port-eco HANDOFF_DATABASE=$(V21_PORT_ECO)/6_final.odb \
-  HANDOFF_DEF=$(V21_PORT_ECO)/final.def HANDOFF_GDS=$(V21_PORT_ECO)/final.gds HANDOFF_DESIGN=$(V21_DESIGN) \
-  HANDOFF_VIEWS=build/views-port-eco HANDOFF_SIGNOFF=$(SIGNOFF_OUT)/v21-port-eco HANDOFF_RUN=trial
-
-.PHONY: v21-port-eco-checks
-
-v21-port-eco-checks:
-	rm -rf build/handoff-port-eco build/checks-port-eco
-	python3 scripts/port_distance.py $(V21_PORT_ECO)/final.def --show pe_last pe_valid
-	MAKEFLAGS= signoff run signoff/ceq_v21.toml -D layout=$(V21_PORT_ECO) -D design_file=$(V21_DESIGN) \
-	  --only parasitics,slack -j 8 --out $(SIGNOFF_OUT)/v21-port-eco > $(SIGNOFF_OUT)/v21-port-eco.log 2>&1; \
-	  status=$$?; tail -4 $(SIGNOFF_OUT)/v21-port-eco.log; \
-	  $(MAKE) --no-print-directory -j3 $(V21_PORT_ECO_BUNDLE) handoff-bundle > /dev/null || status=1; \
-	  $(MAKE) --no-print-directory -k -j3 $(V21_PORT_ECO_BUNDLE) handoff-check-model-slow handoff-check-model-typical \
-	    handoff-check-model-fast || status=1; \
-	  $(MAKE) --no-print-directory -f checks/checks.mk check-arrivals check-models -k CHECK_DESIGN=$(V21_DESIGN) \
-	    DROPIN_DATABASE=$(V21_PORT_ECO)/6_final.odb DROPIN_LIB_DIR=build/handoff-port-eco/lib \
-	    DROPIN_SPEF_DIR=build/handoff-port-eco/spef DROPIN_BUILD=build/checks-port-eco || status=1; \
-	  exit $$status

@@ -1,11 +1,12 @@
 # ==============================================================================
 # v22.mk
-# Release 2.2's change, checks and bundle by name
+# Release 2.3's port-timing change, checks and bundle
 # ==============================================================================
 
-# Release 2.2 is release 2.1's routed database with its interface logic
-# changed to release 2.0's places, cells and clock arrivals. Its RTL and
-# netlist logic are release 2.1's.
+# Release 2.3 is the routed database of release 2.1's flow with its interface
+# logic changed to release 2.0's places, cells and clock arrivals, as release
+# 2.2 changed release 2.1's. Its RTL and netlist logic are those of the routed
+# database.
 V22_BUILD ?= build/v22
 
 .PHONY: v22-places v22-clocks v22-cells v22-arrivals v22-hold
@@ -45,7 +46,7 @@ v22-judge:
 	ln -s $(CURDIR)/$(V21_BUILD)/final.gds $(V22_JUDGE)/layout/final.gds
 	python3 scripts/port_distance.py $(V22_BUILD)/steps/$(STEP).def --show pe_last pe_valid
 	status=0; \
-	MAKEFLAGS= signoff run signoff/ceq_v21.toml -D layout=$(V22_JUDGE)/layout -D design_file=$(V21_DESIGN) \
+	MAKEFLAGS= signoff run signoff/ceq_v23.toml -D layout=$(V22_JUDGE)/layout -D design_file=$(V21_DESIGN) \
 	  --only parasitics,slack -j 4 --out $(SIGNOFF_OUT)/v22-$(STEP) > $(V22_JUDGE)/signoff.log 2>&1 || status=1; \
 	grep "PASS\|FAIL\|figures:" $(V22_JUDGE)/signoff.log | tail -4; \
 	$(MAKE) --no-print-directory -j3 $(V22_JUDGE_BUNDLE) \
@@ -76,15 +77,17 @@ v22-steps-table:
 # ------------------------------------------------------------------------------
 
 # Every register's clock arrival at the slow and fast corners on the cells
-# step, from its extracted parasitics, and on release 2.0's routed design.
-# arrivals.tsv holds both slow files, so that the arrivals step is made
-# again when either changes.
+# step, from its extracted parasitics, and on release 2.0's routed design
+# (views/2.0/arrivals). arrivals.tsv holds both slow files, so that the
+# arrivals step is made again when either changes.
 V22_PLAN := $(V22_BUILD)/plan
 
 V22_PLAN_BUNDLE := HANDOFF=$(V22_PLAN)/bundle HANDOFF_DATABASE=$(V22_BUILD)/steps/cells.odb \
   HANDOFF_DEF=$(V22_BUILD)/steps/cells.def HANDOFF_DESIGN=designs/ceq_v21.json
 
-$(V22_PLAN)/arrivals.tsv: $(V22_BUILD)/steps/cells.odb
+V22_REFERENCE := views/2.0/arrivals
+
+$(V22_PLAN)/arrivals.tsv: $(V22_BUILD)/steps/cells.odb $(V22_REFERENCE)/slow.tsv $(V22_REFERENCE)/fast.tsv
 	rm -rf $(V22_PLAN)
 	mkdir -p $(V22_PLAN)
 	$(MAKE) --no-print-directory -j2 $(V22_PLAN_BUNDLE) $(V22_PLAN)/bundle/spef/ceq_slow.spef $(V22_PLAN)/bundle/spef/ceq_fast.spef
@@ -94,12 +97,8 @@ $(V22_PLAN)/arrivals.tsv: $(V22_BUILD)/steps/cells.odb
 	test -s $(V22_PLAN)/arrivals/slow.tsv
 	cp $(V22_PLAN)/arrivals/slow.tsv $(V22_PLAN)/measured_slow.tsv
 	cp $(V22_PLAN)/arrivals/fast.tsv $(V22_PLAN)/measured_fast.tsv
-	$(MAKE) --no-print-directory -j2 $(HANDOFF_2_0) HANDOFF_DATABASE=$(V2_BUILD)/orfs/results/ihp-sg13g2/ceq/base/6_final.odb \
-	  HANDOFF_DEF=$(V2_BUILD)/orfs/results/ihp-sg13g2/ceq/base/6_final.def \
-	  build/handoff-2.0/db/ceq.odb build/handoff-2.0/spef/ceq_slow.spef build/handoff-2.0/spef/ceq_fast.spef
-	$(MAKE) --no-print-directory -f checks/checks.mk reference-arrivals-2.0
-	cp build/reference-arrivals-2.0/slow.tsv $(V22_PLAN)/reference_slow.tsv
-	cp build/reference-arrivals-2.0/fast.tsv $(V22_PLAN)/reference_fast.tsv
+	grep -v '^#' $(V22_REFERENCE)/slow.tsv > $(V22_PLAN)/reference_slow.tsv
+	grep -v '^#' $(V22_REFERENCE)/fast.tsv > $(V22_PLAN)/reference_fast.tsv
 	cat $(V22_PLAN)/measured_slow.tsv $(V22_PLAN)/reference_slow.tsv > $@
 
 # Hold is repaired on the extracted parasitics of the step before, since at
@@ -140,34 +139,33 @@ $(V22_BUILD)/ceq_routed.png: $(V22_BUILD)/final.def flow/picture.tcl
 # Hand-off bundle
 # ------------------------------------------------------------------------------
 
-# Release 2.2 is the newest release, so make handoff builds its bundle, and
-# the earlier releases keep their targets by name. It is a drop-in for
-# releases 2.0 and 2.1.
-HANDOFF_2_2 := HANDOFF=build/handoff-2.2 HANDOFF_RESULTS=$(V22_BUILD)/orfs/results/ihp-sg13g2/ceq/v22 \
-  HANDOFF_DESIGN=$(V21_DESIGN) HANDOFF_VIEWS=views/2.2 HANDOFF_SIGNOFF=$(SIGNOFF_OUT)/ceq_v22
+# Release 2.3 is the newest release, so make handoff builds its bundle. It
+# is a drop-in for releases 2.0, 2.1 and 2.2.
+HANDOFF_2_3 := HANDOFF=build/handoff-2.3 HANDOFF_RESULTS=$(V22_BUILD)/orfs/results/ihp-sg13g2/ceq/v22 \
+  HANDOFF_DESIGN=$(V21_DESIGN) HANDOFF_VIEWS=views/2.3 HANDOFF_SIGNOFF=$(SIGNOFF_OUT)/ceq_v23
 
-.PHONY: handoff handoff-check handoff-views handoff-2.2 handoff-2.2-check handoff-2.2-views
+.PHONY: handoff handoff-check handoff-views handoff-2.3 handoff-2.3-check handoff-2.3-views
 
-handoff: handoff-2.2
+handoff: handoff-2.3
 
-handoff-check: handoff-2.2-check
+handoff-check: handoff-2.3-check
 
-handoff-views: handoff-2.2-views
+handoff-views: handoff-2.3-views
 
-handoff-2.2: v22-gds
-	$(MAKE) --no-print-directory handoff-bundle $(HANDOFF_2_2) HANDOFF_RUN=$(RUN)
+handoff-2.3: v22-gds
+	$(MAKE) --no-print-directory handoff-bundle $(HANDOFF_2_3) HANDOFF_RUN=$(RUN)
 
-handoff-2.2-check:
-	$(MAKE) --no-print-directory handoff-bundle-check $(HANDOFF_2_2)
+handoff-2.3-check:
+	$(MAKE) --no-print-directory handoff-bundle-check $(HANDOFF_2_3)
 
-handoff-2.2-views:
-	$(MAKE) --no-print-directory handoff-bundle-views $(HANDOFF_2_2)
+handoff-2.3-views:
+	$(MAKE) --no-print-directory handoff-bundle-views $(HANDOFF_2_3)
 
 # ------------------------------------------------------------------------------
 # Own checks of the release
 # ------------------------------------------------------------------------------
 
-# The layout checks of release 2.1 on the changed layout, the clock report,
+# The layout checks of release 2.1's flow on the changed layout, the clock report,
 # the edge diodes and the views against the layout, then the bundle against
 # release 2.0's views as a drop-in, with each interface register's arrival
 V22_REGISTERS := $(V22_BUILD)/interface_registers.txt
@@ -181,37 +179,38 @@ $(V22_REGISTERS): flow/v22/interface_2.0.tcl
 v22-checks: v22-gds
 	$(MAKE) --no-print-directory -f checks/checks.mk check-withdrawn check-read check-scan check-xprop \
 	  FLOW_BUILD=$(V22_BUILD) FLOW_RESULTS=$(V22_BUILD)/orfs/results/ihp-sg13g2/ceq/v22 CHECK_DESIGN=$(V21_DESIGN) \
-	  CHECK_BUILD=build/checks-v22
+	  CHECK_BUILD=build/checks-v23
 
 v22-release-checks: v22-checks
 	$(MAKE) --no-print-directory -f checks/checks.mk check-clocks check-diodes check-views \
 	  FLOW_BUILD=$(V22_BUILD) FLOW_RESULTS=$(V22_BUILD)/orfs/results/ihp-sg13g2/ceq/v22 CHECK_DESIGN=$(V21_DESIGN) \
-	  CHECK_BUILD=build/checks-v22 VIEWS_BUNDLE=build/handoff-2.2 VIEWS_RTL=$(V21_BUILD)/rtl/ceq.sv \
-	  CLOCK_SPEF_DIR=build/handoff-2.2/spef
+	  CHECK_BUILD=build/checks-v23 VIEWS_BUNDLE=build/handoff-2.3 VIEWS_RTL=$(V21_BUILD)/rtl/ceq.sv \
+	  CLOCK_SPEF_DIR=build/handoff-2.3/spef
 	$(MAKE) --no-print-directory v22-dropin-checks
 
 # Every check runs, and the target fails at the end if any failed
 v22-dropin-checks: $(V22_REGISTERS)
 	status=0; \
 	$(MAKE) --no-print-directory -k -f checks/checks.mk check-abstract check-arrivals check-models \
-	  CHECK_DESIGN=$(V21_DESIGN) DROPIN_BUNDLE=build/handoff-2.2 DROPIN_VIEWS=views/2.0 \
-	  DROPIN_BUILD=build/checks-v22/dropin || status=1; \
+	  CHECK_DESIGN=$(V21_DESIGN) DROPIN_BUNDLE=build/handoff-2.3 DROPIN_VIEWS=views/2.0 \
+	  DROPIN_BUILD=build/checks-v23/dropin || status=1; \
 	$(MAKE) --no-print-directory -f checks/checks.mk check-register-arrivals DROPIN_REGISTERS=$(V22_REGISTERS) \
-	  DROPIN_BUILD=build/checks-v22/dropin || status=1; \
+	  DROPIN_BUILD=build/checks-v23/dropin || status=1; \
 	exit $$status
 
 v22-signoff: v22-gds
-	signoff run signoff/ceq_v22.toml -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/ceq_v22
+	signoff run signoff/ceq_v23.toml -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/ceq_v23
 	$(MAKE) --no-print-directory v22-release-checks
 
 # ------------------------------------------------------------------------------
 # Early sign-off
 # ------------------------------------------------------------------------------
 
-# Release 2.2 places nothing anew, so its constraints and taps are judged on
-# release 2.1's placed design, which its change starts from after routing
+# The change places nothing anew, so release 2.3's constraints and taps are
+# judged on the placed design of release 2.1's flow, which the change starts
+# from after routing
 .PHONY: v22-early
 
 v22-early: $(V21_BUILD)/rtl/patched
 	$(MAKE) --no-print-directory $(V21_FLOW) $(V21_BUILD)/placed.def
-	signoff run signoff/ceq_v22.toml -j 8 --early $(V21_BUILD)/placed.def --out build/signoff/v22-early
+	signoff run signoff/ceq_v23.toml -j 8 --early $(V21_BUILD)/placed.def --out build/signoff/v23-early

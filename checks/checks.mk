@@ -199,7 +199,7 @@ DROPIN_ARC_TOLERANCE         ?= 0.050
 DROPIN_CAPACITANCE_TOLERANCE ?= 10
 
 DROPIN_REGISTERS              ?=
-DROPIN_REFERENCE_ARRIVALS_DIR ?= build/reference-arrivals-2.0
+DROPIN_REFERENCE_ARRIVALS_DIR ?= views/2.0/arrivals
 
 DROPIN_ARRIVAL_CORNERS := $(sort $(foreach figure,$(DROPIN_ARRIVALS),$(word 2,$(subst :, ,$(figure)))))
 
@@ -243,7 +243,9 @@ check-register-arrivals:
 # ------------------------------------------------------------------------------
 
 # Every register's clock arrival on release 2.0's routed design, from its
-# hand-off bundle (make handoff-2.0)
+# hand-off bundle. The bundle is built by make handoff-2.0 at commit 109e92f,
+# whose RTL is release 2.0's, and the files written here are committed as
+# views/2.0/arrivals.
 REFERENCE_2_0_BUNDLE   ?= build/handoff-2.0
 REFERENCE_2_0_ARRIVALS ?= build/reference-arrivals-2.0
 

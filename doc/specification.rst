@@ -112,19 +112,24 @@ complete, so that beats may arrive 15 clocks early or 14 late. The output of
 a source chip leaves exactly 30 *D* + 50 cycles after that chip's nominal
 arrival, where *D* is the buffer delay in chips.
 
-Slots are counted on the input stream. Position 0 starts slot 0, a slot is
-2,560 positions, and a ``smp_slot`` marker restarts the count at least 1,024
-positions after the last slot start. The output slot boundary lies exactly the
-buffer delay behind the input boundary. The tap store swaps at an output
-boundary only while its shadow-complete flag is set, and a swap clears the
-flag, so that a slot without a new set keeps its taps.
+Slots are counted on the input stream. Position 0 starts slot 0, and a slot
+is 2,560 positions. A ``smp_slot`` marker starts a slot at least 1,024
+positions after the last slot start. A marker that comes sooner starts none
+but restarts the count, so that markers of any phase take over the slot
+starts from the second one on. Every slot is therefore at least 1,024
+positions long, longer than any buffer delay, and the output slot boundary
+lies exactly the buffer delay behind each input boundary. The tap store swaps
+at an output boundary only while its shadow-complete flag is set, and a swap
+clears the flag, so that a slot without a new set keeps its taps.
 
 5 Tap update
 ============
 
 A tap update runs from the handshake of a set's last word to the last shadow
 write, and must take at most 20,000 clocks. One set is in flight at a time, so
-``pe_ready`` stays low during the update. The first budget for two MAC units
+``pe_ready`` stays low during the update and until the set is swapped in. A
+complete set is thus never overwritten, and every set is swapped in at the
+first output boundary after its update. The first budget for two MAC units
 is given below.
 
 ===================================================================  ========
@@ -277,13 +282,15 @@ channel ended on the tap macro, and every such wire turned east in the 42.64 um
 strip above it, which took 59 tracks more than that strip holds (run r06 of
 the runs table).
 
-Placement aims at a cell density of 60% and swells cells until its routes fill
-85% of the adjusted capacity. The placer counts the movable cells at 48% of the
+Placement aims at a cell density of 58% and swells cells until its routes fill
+80% of the adjusted capacity. The placer counts the movable cells at 48% of the
 free rows, which exclude the macros, their halos and the channel blockages. The
 solver's sequencer decode and MAC operand logic carries about twice the pins
 per area of other logic. At 65% it took 97% of what detailed routing can fill
-(run r03), and at 60% it takes 93% with no gcell edge over the adjusted
-capacity (run r06).
+(run r03). At 60% and 85% release 1.0 took 93% with no gcell edge over the
+adjusted capacity (run r06), but release 1.3's netlist left 11 tracks over on
+9 edges in the read-register and operand logic, and 58% and 80% take 88% with
+none over (run r31).
 
 7.1 Spare cells
 ---------------
@@ -631,3 +638,33 @@ legalizes, routes again the nets it touched and saves a database.
 5. Hold in mode ``func`` and 6. hold in mode ``shift``, at both corners, by
    delay cells on data pins, on the extracted parasitics of the step before,
    with the port cells held.
+
+12 Releases 1.3 and 2.3
+=======================
+
+Releases 1.3 and 2.3 change the function of releases 1.2 and 2.2 in two rules
+of the schedule, the same in both lines, so that the two releases keep each
+other's function cycle for cycle. Everything else is unchanged, among it the
+sample-to-chip latency, the 30-clock chip interval and the update time *U*.
+
+* ``pe_ready`` stays low from a set's last word until the set is swapped in,
+  and rises in the cycle after the swap. A complete set is never overwritten,
+  so every set is swapped in at the first output boundary after its update,
+  whatever the phase of the channel estimator. A set that arrives while
+  another waits is held on ``pe_ready`` for up to a slot.
+* A slot marker less than 1,024 positions after a slot start starts no slot
+  but restarts the count, so that the slot starts follow markers of any phase
+  from the second marker on. Every slot stays at least 1,024 positions long,
+  so the schedule still finds each output boundary from the age of the slot
+  at the write position.
+
+The hardware adds a 12-bit count register in the ingest unit and a gate on
+``pe_ready``. The rules are stated in "kiruna-ceq equalizer: ports and
+registers", sections 3.3, 5.2 and 5.3.
+
+Both releases are laid out anew, since the change does not fit the spare
+cells. Release 1.3 takes release 1.0's flow, floorplan and pins, with the
+placement density and routability aim of section 7. Release 2.3 takes release
+2.1's flow, floorplan and pins, and its routed database then takes release
+2.2's change of section 11 for release 2.0's port timing, with the interface
+list generated again from the new layout.

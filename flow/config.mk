@@ -60,7 +60,7 @@ export PDN_TCL             = $(PROJECT_DIR)/flow/pdn.tcl
 # ------------------------------------------------------------------------------
 
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
-export PRE_IO_PLACEMENT_TCL          = $(PROJECT_DIR)/flow/pins.tcl
+export PRE_IO_PLACEMENT_TCL          = $(PROJECT_DIR)/flow/v13/pins.tcl
 export IO_PLACER_H                   = Metal3
 export IO_PLACER_V                   = Metal2
 
@@ -68,15 +68,16 @@ export IO_PLACER_V                   = Metal2
 export GPL_TIMING_DRIVEN      = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 
-# The free core is 48% full after placement. A target of 0.60 keeps the dense
+# The free core is 48% full after placement. A target of 0.58 keeps the dense
 # decode and operand logic of the solver band near that, where 0.65 packed it
-# to 97% of what detailed routing can fill.
-export PLACE_DENSITY = 0.60
+# to 97% of what detailed routing can fill and 0.60 left release 1.3's global
+# route 11 tracks over in the read-register and operand logic (run r31).
+export PLACE_DENSITY = 0.58
 
-# The placer swells cells until its routes fill 85% of the adjusted capacity,
+# The placer swells cells until its routes fill 80% of the adjusted capacity,
 # which leaves room for the tree, the repair buffers and the diodes that come
-# after it
-export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.85
+# after it. At 85% with a target of 0.58 three single tracks stayed over.
+export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.80
 
 # Spare clusters are placed after global placement and kept by every repair
 export PRE_RESIZE_TCL = $(PROJECT_DIR)/flow/spares.tcl

@@ -16,12 +16,8 @@ LOGS = ROOT / "build" / "ci"
 # run passes when its verdict is PASS, PARTIAL or OPEN, since OPEN means that
 # every failure stands on the pending list.
 STEPS = [
-    ("function", "signoff run signoff/ceq.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function"),
-    ("function_1.1", "make eco-rtl && signoff run signoff/ceq_eco.toml --only lock,design,bench --out build/signoff/ci-function-1.1"),
-    ("function_1.2", "make eco-rtl-1.2 && signoff run signoff/ceq_eco2.toml --only lock,design,bench --out build/signoff/ci-function-1.2"),
+    ("function", "signoff run signoff/ceq_v13.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function"),
     ("status", "make test-status"),
-    ("status_1.1", "make test-status-1.1"),
-    ("status_release", "make test-status-release"),
     ("unit_solver", "make unit-solver"),
     ("flow", "make ci-flow"),
     ("placement", "make place"),
@@ -29,24 +25,17 @@ STEPS = [
     ("read_latency", "make -f checks/checks.mk check-read"),
     ("utilization", "make -f checks/checks.mk check-util"),
     ("withdrawn_macro", "make -f checks/checks.mk check-withdrawn"),
-    ("status_v2", "make test-status-v2"),
     ("unit_solver_v2", "make unit-solver-v2"),
     ("unit_mac", "make unit-mac"),
     ("compare", "make compare"),
     ("compare_fault", "make compare-fault"),
-    ("function_v2", "signoff run signoff/ceq_v2.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function-v2"),
-    ("flow_v2", "make v2-ci-flow"),
-    ("placement_v2", "make v2-place"),
-    ("early_v2", "make v2-early"),
-    ("function_v21", "make v21-rtl && signoff run signoff/ceq_v21.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function-v21"),
+    ("function_v23", "make v21-rtl && signoff run signoff/ceq_v23.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function-v23"),
     ("status_v21", "make test-status-v21"),
-    ("compare_2.1", "make compare-2.1"),
-    ("compare_fault_2.1", "make compare-2.1-fault"),
+    ("compare_2.3", "make compare-2.3"),
+    ("compare_fault_2.3", "make compare-2.3-fault"),
     ("flow_v21", "make v21-ci-flow"),
     ("placement_v21", "make v21-place"),
-    ("early_v21", "make v21-early"),
-    ("function_v22", "make v21-rtl && signoff run signoff/ceq_v22.toml --only lock,design,bench --out build/signoff/ci-function-v22"),
-    ("early_v22", "make v22-early"),
+    ("early_v23", "make v22-early"),
 ]
 
 VERDICTS_PASSED = ("SIGNOFF PASS", "SIGNOFF PARTIAL", "SIGNOFF OPEN")

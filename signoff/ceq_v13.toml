@@ -1,41 +1,29 @@
 # ==============================================================================
-# ceq_v2.toml
-# Sign-off configuration of release 2.0, the area-recovered derivative
+# ceq_v13.toml
+# Sign-off configuration of release 1.3
 # ==============================================================================
 
-include = "signoff/ceq_v2.limits.toml"
-design  = "designs/ceq_v2.json"
+include = "signoff/ceq.limits.toml"
+design  = "design.json"
 
 # ------------------------------------------------------------------------------
 # Built files
 # ------------------------------------------------------------------------------
 
 [files]
-synth = "build/v2/synth/ceq.v"
-def   = "build/v2/final.def"
-gds   = "build/v2/final.gds"
+synth = "build/flow/synth/ceq.v"
+def   = "build/flow/final.def"
+gds   = "build/flow/final.gds"
+
+# Released abstract and timing models, written by make handoff-1.3 from the
+# routed database, so that every sign-off proves them equal to the layout
+[[rebuilt]]
+committed = "views/1.3/ceq.lef"
+built     = "build/handoff-1.3/lef/ceq.lef"
 
 [[rebuilt]]
-committed = "views/2.0/ceq.lef"
-built     = "build/handoff-2.0/lef/ceq.lef"
-
-[[rebuilt]]
-committed = "views/2.0/ceq_*.lib"
-built     = "build/handoff-2.0/lib/ceq_*.lib"
-
-# ------------------------------------------------------------------------------
-# Aims of the release
-# ------------------------------------------------------------------------------
-
-# About 18% fewer synthesized cells than release 1.2's 48,805
-[[goal]]
-figure = "synth_cells"
-max    = 40000
-
-# No more than release 1.2's power in the workload (run r12)
-[[goal]]
-figure = "power_mw"
-max    = 50.0
+committed = "views/1.3/ceq_*.lib"
+built     = "build/handoff-1.3/lib/ceq_*.lib"
 
 # ------------------------------------------------------------------------------
 # Macros

@@ -1,29 +1,96 @@
 # ==============================================================================
-# ceq.toml
-# Sign-off configuration of the ceq equalizer
+# ceq_v23.toml
+# Sign-off configuration of release 2.3, with release 2.0's port timing
 # ==============================================================================
 
-include = "signoff/ceq.limits.toml"
-design  = "design.json"
+include = "signoff/ceq_v21.limits.toml"
+design  = "$design_file"
+
+# Release 2.3 is laid out by release 2.1's flow (build/v21) and changed on
+# that routed database for release 2.0's port timing (build/v22), as release
+# 2.2 was. A step of the change is judged from a folder of its own with
+# -D layout=FOLDER.
+[vars]
+layout      = "build/v22"
+design_file = "designs/ceq_v21.json"
 
 # ------------------------------------------------------------------------------
 # Built files
 # ------------------------------------------------------------------------------
 
 [files]
-synth = "build/flow/synth/ceq.v"
-def   = "build/flow/final.def"
-gds   = "build/flow/final.gds"
-
-# Released abstract and timing models, written by make handoff from the routed
-# database, so that every sign-off proves them equal to the layout
-[[rebuilt]]
-committed = "views/ceq.lef"
-built     = "build/handoff/lef/ceq.lef"
+synth = "$layout/synth/ceq.v"
+def   = "$layout/final.def"
+gds   = "$layout/final.gds"
 
 [[rebuilt]]
-committed = "views/ceq_*.lib"
-built     = "build/handoff/lib/ceq_*.lib"
+committed = "views/2.3/ceq.lef"
+built     = "build/handoff-2.3/lef/ceq.lef"
+
+[[rebuilt]]
+committed = "views/2.3/ceq_*.lib"
+built     = "build/handoff-2.3/lib/ceq_*.lib"
+
+# ------------------------------------------------------------------------------
+# Change on the routed database of release 2.1's flow
+# ------------------------------------------------------------------------------
+
+[frozen]
+start  = "build/v21/final.def"
+keep   = ["logic", "pins", "pin_order", "outline"]
+reason = "release 2.3 moves the port cells and edge diodes of release 2.1's flow to release 2.0's places, gives the port cells release 2.0's masters, reconnects port register clock pins and adds buffers and delay cells, without a change of function"
+
+# The change's own count on release 2.1's routed database (run r30). The
+# repair after the moves and the hold repair add buffers and delay cells,
+# and the arrivals step adds a cell ahead of nine port registers' clock pins.
+[[goal]]
+figure = "cells_added"
+max    = 33
+
+# Nothing is taken out
+[[goal]]
+figure = "cells_removed"
+max    = 0
+
+# 33 port cells take release 2.0's master, the rest are sized by the repairs
+[[goal]]
+figure = "cells_resized"
+max    = 47
+
+# The port cells and edge diodes at release 2.0's places, with the cells
+# that legalization moved aside, as the frozen check counts them. The scan
+# port cells stay.
+[[goal]]
+figure = "cells_moved"
+max    = 194
+
+# The nets of every moved, resized or added cell and of each clock pin
+# that changed its leaf
+[[goal]]
+figure = "nets_rerouted"
+max    = 499
+
+# ------------------------------------------------------------------------------
+# Aims of the release
+# ------------------------------------------------------------------------------
+
+# Release 2.1's aim, kept
+[[goal]]
+figure = "power_mw"
+max    = 33.0
+
+[[goal]]
+figure = "synth_cells"
+max    = 40000
+
+# Release 2.1's figures (run r26) less 20 ps
+[[goal]]
+figure = "setup_slack_ns"
+min    = 1.397
+
+[[goal]]
+figure = "hold_slack_ns"
+min    = 0.056
 
 # ------------------------------------------------------------------------------
 # Macros
