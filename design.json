@@ -56,7 +56,7 @@
   "bench": {
     "top": "ceq_tb",
     "files": [
-      "tb/ceq_tb.sv"
+      "tb/v2/ceq_tb.sv"
     ],
     "inc": [],
     "data": [
@@ -75,7 +75,8 @@
       "+test=extremes",
       "+test=delay_change",
       "+test=slots",
-      "+test=shadow_start"
+      "+test=shadow_start",
+      "+test=core_held"
     ]
   },
   "spec": "doc/interface.rst",

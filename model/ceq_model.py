@@ -9,7 +9,7 @@ from dataclasses import dataclass, field
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from tap_update import update_taps  # noqa: E402
+from tap_update import update_clocks, update_taps  # noqa: E402
 
 # -----------------------------------------------------------------------------
 # Schedule and register constants
@@ -27,6 +27,8 @@ ELEMENTS        = 4
 STREAMS         = 2
 SET_WORDS       = 97
 UPDATE_MAXIMUM  = 20000
+TAKE_FIRST      = 13
+TAKE_LAST       = 18
 
 BUF_DELAY_RANGE = (1, 1012)
 DEC_DELAY_RANGE = (0, 22)
@@ -110,13 +112,27 @@ def window_end(c0, index):
 
 
 def slot_starts(positions):
+    """Slot starts by position: position 0, a marker far enough from the last start, or the count.
+
+    A marker too close to the last start starts no slot, but the count of
+    2,560 positions runs from it.
+    """
     starts = [False] * len(positions)
-    last = 0
+    last_start = 0
+    count_from = 0
     for index in range(len(positions)):
-        passed = index - last
-        if index == 0 or passed == SLOT_POSITIONS or (positions[index].slot and passed >= MARKER_MINIMUM):
+        marker = positions[index].slot
+        if index == 0:
             starts[index] = True
-            last = index
+        elif marker and index - last_start >= MARKER_MINIMUM:
+            starts[index] = True
+        elif index - count_from == SLOT_POSITIONS:
+            starts[index] = True
+        if starts[index]:
+            last_start = index
+            count_from = index
+        elif marker:
+            count_from = index
     return starts
 
 
@@ -134,6 +150,22 @@ def is_boundary(starts, previous_source, source):
 
 def source_valid(source):
     return source - (LAGS - 1) >= 0
+
+
+# -----------------------------------------------------------------------------
+# Tap update timing
+# -----------------------------------------------------------------------------
+
+def takes_shadow_word(c0, cycle):
+    """Whether the tap store takes a shadow word in this cycle, with c0 None before the stream."""
+    if c0 is None or cycle <= c0 + 1:
+        return True
+    return TAKE_FIRST <= (cycle - c0) % CHIP_CLOCKS <= TAKE_LAST
+
+
+def update_length(c0, handshake):
+    """U of an update whose pe_last handshake is in cycle handshake."""
+    return update_clocks(lambda clocks: takes_shadow_word(c0, handshake + clocks))
 
 
 # -----------------------------------------------------------------------------
@@ -217,19 +249,17 @@ def write_accepted(address, value):
 class PhaseModel:
     """The ports of the core from one opening of the west port to the next core reset.
 
-    The interface bounds, but does not fix, three implementation timings, so
-    they are given: the opening cycle, the position at which each buffer-delay
-    or scale change takes effect, and each update's length U with its first
-    shadow write. Everything else follows from the stimulus.
+    The interface bounds, but does not fix, two implementation timings, so
+    they are given: the opening cycle and the position at which each
+    buffer-delay or scale change takes effect. Everything else follows from
+    the stimulus.
     """
 
-    def __init__(self, config, beats, pe_words, update_lengths, first_write_offsets,
-                 config_changes=(), decision_changes=(), after_reset=True):
+    def __init__(self, config, beats, pe_words, config_changes=(), decision_changes=(),
+                 after_reset=True):
         self.config = dict(config)
         self.beats = beats
         self.pe_words = pe_words                    # [(first cycle offered, word, last)]
-        self.update_lengths = list(update_lengths)
-        self.first_write_offsets = list(first_write_offsets)
         self.config_changes = sorted(config_changes)  # [(position, buf_delay, scale)]
         self.decision_changes = sorted(decision_changes)  # [(cycle in force, dec_delay)]
         self.after_reset = after_reset
@@ -253,34 +283,31 @@ class PhaseModel:
         north.discarding = self.after_reset
         words = self.pe_words
         word_index = 0
-        busy_until = None
-        update_start = None
-        first_write = None
+        last_write = None
         pending_taps = None
         shadow_taps = None
         complete = False
+        pe_ready = True
         active = None
         active_for = {}
         updates = 0
         dropped = 0
+        swaps = []
 
         ready = []
         valid = []
         chips = []
         for cycle in range(open_cycle, end_cycle):
-            # Shadow writes of the update in flight
-            if update_start is not None:
-                if cycle == first_write + 1:
-                    complete = False
-                if cycle == busy_until + 1:
-                    complete = True
-                    shadow_taps = pending_taps
-                    updates += 1
-                    update_start = None
-            pe_ready = update_start is None
+            # The last shadow word sets the flag from the next cycle
+            if last_write is not None and cycle == last_write + 1:
+                complete = True
+                shadow_taps = pending_taps
+                updates += 1
+                last_write = None
             ready.append(pe_ready)
 
-            # Swap decision of position k
+            # Swap decision of position k, which alone clears the flag
+            swapped = False
             offset = cycle - c0 - DECISION_OFFSET
             if offset >= 0 and offset % CHIP_CLOCKS == 0:
                 index = offset // CHIP_CLOCKS
@@ -289,6 +316,8 @@ class PhaseModel:
                 if is_boundary(starts, previous, source) and complete:
                     active = shadow_taps
                     complete = False
+                    swapped = True
+                    swaps.append((cycle, index))
                 active_for[index] = active
 
             # Output of position k
@@ -305,7 +334,8 @@ class PhaseModel:
             valid.append(chip_valid)
             chips.append(chip)
 
-            # Handshake at the end of the cycle
+            # Handshake at the end of the cycle. A set's handshake holds
+            # pe_ready low until the cycle after its swap.
             if word_index < len(words) and words[word_index][0] <= cycle and pe_ready:
                 _, word, last = words[word_index]
                 word_index += 1
@@ -313,18 +343,19 @@ class PhaseModel:
                 if outcome == "dropped":
                     dropped += 1
                 if outcome == "update":
-                    length = self.update_lengths.pop(0)
-                    update_start = cycle
-                    busy_until = cycle + length
-                    first_write = cycle + self.first_write_offsets.pop(0)
+                    pe_ready = False
+                    last_write = cycle + update_length(c0, cycle)
                     decision = self.config["dec_delay"]
                     for in_force, value in self.decision_changes:
                         if in_force <= cycle:
                             decision = value
                     pending_taps = update_taps(set_words, decision)
+            if swapped:
+                pe_ready = True
 
         self.c0 = c0
         self.positions = positions
+        self.swaps = swaps
         self.updates = updates
         self.dropped = dropped
         return ready, valid, chips
