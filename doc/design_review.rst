@@ -21,11 +21,13 @@ The findings of the first review are listed below.
 =====  =============================================  ========  ==============================================  =====================================
 Id     Failing case                                   Severity  Fix                                             Covered by
 =====  =============================================  ========  ==============================================  =====================================
-R1     An update that misses an output boundary by    serious   One set in flight: ``pe_ready`` low from        ``late`` (misses by 1 to 90 clocks
-       less than its write time leaves its set in               ``pe_last`` to the last shadow write. The       with a second set waiting),
-       the shadow half while the next set's writes              shadow-complete flag is cleared by the first    ``north`` (back-to-back sets under
-       begin, so a mix of two sets goes live                    write and set by the last, and a swap needs     back-pressure)
-                                                                it.
+R1     An update that misses an output boundary by    serious   One set in flight: ``pe_ready`` low from        ``late`` (misses by 29 to 90 clocks,
+       less than its write time leaves its set in               ``pe_last`` until the set is swapped in (to     the least that the shadow write slots
+       the shadow half while the next set's writes              the last shadow write before releases 1.3 and   allow, with the next set held on
+       begin, so a mix of two sets goes live                    2.3, see Q1). The last write sets the           ``pe_ready``; after a core reset, one
+                                                                shadow-complete flag, a swap needs it and       set a slot missing each boundary by
+                                                                clears it.                                      148 clocks), ``north`` (back-to-back
+                                                                                                                sets under back-pressure)
 R2     A one-sided reset during the configuration     serious   Transfer register without reset, loaded only    ``core_reset``, ``apb_reset`` (reset
        handshake loses a write or mixes old and                 on a new request seen with the acknowledge      in mid-transfer, access in the first
        reset bits in the core copy                              low. The core's acknowledge synchronizer        cycle after it, configuration checked
@@ -82,8 +84,10 @@ S1     A swap does not clear the shadow-complete      serious   A swap clears th
        flag, so a slot without a new set swaps the              a newly completed set keeps the active taps.    malformed set after a good one, a
        old or never-written half back in                                                                        first write just after the boundary)
 S2     Slot timing counted from the core reset        serious   ``smp_slot`` marks the first chip of a radio    ``slots`` (marker obeyed, marker
-       leaves every tap swap offset from the radio              slot and restarts the slot count, when at       ignored, 2,560 positions without
-       slot after a reset in traffic                            least 1,024 positions have passed.              marker)
+       leaves every tap swap offset from the radio              slot and starts a slot when at least 1,024      too soon, 2,560 positions without
+       slot after a reset in traffic                            positions have passed, and a marker too soon    marker; after a core reset, markers
+                                                                restarts the count (releases 1.3 and 2.3, see   every 2,560 chips from position 168)
+                                                                Q2).
 S3     A configuration change in mid-traffic mixes    serious   Decision delay captured at the ``pe_last``      ``delay_change`` (source jump across
        two decision delays in one update, or two                handshake. Buffer delay and scale change only   a slot start, scaling change)
        windows in one chip, or skips a boundary                 at a position. A source jump across a slot
@@ -302,6 +306,28 @@ M5     22 of release 2.0's port cells are delay       moderate  Every port cell 
 M6     Traced without case analysis, ``scan_en``      moderate  The interface is traced in mode ``func`` with   ``scripts/interface_logic.tcl`` and
        reaches every scan flip-flop, and each                   ``scan_en`` and ``scan_mode`` at 0. Scan chain  ``scripts/interface_pairs.py``; the
        chain's ends are internal registers                      ends and scan port cells are left out.          committed list (run r30)
+=====  =============================================  ========  ==============================================  =====================================
+
+Two faults of the schedule were found in releases 1.0 to 2.2 after their
+release, each with its failing case worked cycle by cycle through the
+interface specification and the RTL, and both were seen on the RTL of
+releases 1.2 and 2.2. Releases 1.3 and 2.3 carry their fixes.
+
+=====  =============================================  ========  ==============================================  =====================================
+Id     Failing case                                   Severity  Fix                                             Covered by
+=====  =============================================  ========  ==============================================  =====================================
+Q1     One set a slot at a fixed phase, each update   serious   ``pe_ready`` stays low while a complete set     ``late``'s second phase (alone, it
+       ending 1 to about 690 cycles after its                   waits for its boundary, so the next set's       fails on releases 1.2 and 2.2 and
+       boundary's swap decision: the next set's                 ``pe_last`` is taken after the swap and *U* is  passes on 1.3 and 2.3); the
+       first shadow write clears the flag before                unchanged. Only the swap clears the flag.       sign-offs of releases 1.3 and 2.3
+       every boundary, so no set is swapped in and                                                              (runs r31 and r32)
+       no chip leaves the block
+Q2     Markers every 2,560 chips whose first comes 1  serious   A marker less than 1,024 positions after a      ``slots``' second phase (fails on
+       to 1,023 positions after a slot start are                slot start starts no slot but restarts the      releases 1.2 and 2.2 at position
+       ignored for good, so every swap stays that               count, so the second marker starts a slot.      2,733, passes on 1.3 and 2.3); the
+       far ahead of the radio slot until the next               Every slot stays at least 1,024 positions       sign-offs of releases 1.3 and 2.3
+       core reset                                               long, longer than any buffer delay, so the      (runs r31 and r32)
+                                                                schedule's boundary rule still holds.
 =====  =============================================  ========  ==============================================  =====================================
 
 3 Weaknesses of the checks
