@@ -42,6 +42,7 @@ module solver_tb;
     .shadow_index  (shadow_index),
     .shadow_data   (shadow_data),
     .shadow_ready  (shadow_ready),
+    .swap_pending  (1'b0),
     .update_busy   (update_busy),
     .update_count  (update_count),
     .dropped_sets  (dropped_sets),
@@ -137,8 +138,10 @@ module solver_tb;
       dec_delay = 5'd31 - stimulus[index * CASE_WORDS][4:0];
       @(negedge clk);
       if (pe_ready) $display("BENCH FAIL pe_ready high after the set");
+      // With no tap store here no set waits for a swap, so pe_ready rises
+      // in the second cycle after the last shadow word
       while (!pe_ready) @(negedge clk);
-      $display("CLOCKS %0d %0d %0d %0d", index, update_clocks, cycle - handshake_cycle - 1, handshake_cycle);
+      $display("CLOCKS %0d %0d %0d %0d", index, update_clocks, cycle - handshake_cycle - 2, handshake_cycle);
       if (update_count != 8'(index + 1)) $display("BENCH FAIL update count %0d", update_count);
     end
     $display("BENCH DONE");
