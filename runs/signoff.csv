@@ -50,6 +50,23 @@ ceq_eco2,setup_slack_ns,0.609822
 ceq_eco2,synth_cells,48805
 ceq_eco2,timed_endpoints,33616
 ceq_eco2,wire_length_um,3.02293e+06
+ceq_v13,bench_chip_interval_clocks,30
+ceq_v13,bench_chip_latency_clocks,1970
+ceq_v13,bench_tap_update_clocks,17062
+ceq_v13,cell_area_um2,952819
+ceq_v13,chip_latency_clocks,1970
+ceq_v13,core_area_um2,2.66136e+06
+ceq_v13,die_area_um2,2.82931e+06
+ceq_v13,excepted_endpoints,2566
+ceq_v13,exceptions,16
+ceq_v13,hold_slack_ns,0.044453
+ceq_v13,max_delays_ns,8.68
+ceq_v13,period_ns,8.68
+ceq_v13,power_mw,50.9225
+ceq_v13,setup_slack_ns,0.420907
+ceq_v13,synth_cells,48893
+ceq_v13,timed_endpoints,33688
+ceq_v13,wire_length_um,3.16964e+06
 ceq_v2,bench_chip_interval_clocks,30
 ceq_v2,bench_chip_latency_clocks,1970
 ceq_v2,bench_tap_update_clocks,17062
