@@ -18,6 +18,11 @@ sign-off of run r07. Clock arrivals and port transitions were measured on the
 hand-off views of run r07 in a fresh timing session, as sections 4.1 and 5.2
 describe. The figures of sections 2 to 13 are those of releases 1.0 to 1.2,
 and section 14 gives release 2.0, which the top takes as a new abstract.
+Sections 15 to 18 give releases 2.1, 2.2, 2.3 and 1.3, the last two of which
+are the releases offered now. The make targets that sections 2 to 16 name are
+those of commit 109e92f, where releases 1.0 to 2.2 are built; release 1.3's
+bundle is written by ``make handoff-1.3`` and release 2.3's by ``make
+handoff``, with the files of section 10.1.
 
 2 Outline and pins
 ==================
@@ -294,7 +299,9 @@ brings the block up as follows.
    16 ``clk`` cycles of its access.
 4. Send one north-port word with ``pe_last``, or a whole set, before the first
    set. After every core reset the north port discards words up to and
-   including the first ``pe_last``.
+   including the first ``pe_last``. From releases 1.3 and 2.3 on, a set sent
+   before the samples flow is held until the first slot boundary, and
+   ``pe_ready`` stays low until then.
 5. ``chp_valid`` rises once the first tap set has been swapped in and the
    buffer delay plus 12 chips have been written since the reset. Until then
    the chip ports are zero.
@@ -1090,3 +1097,153 @@ Total          37.57              31.45              31.53
 
 The delay cells at the ports, on the port registers' clock pins and on the
 hold paths add 0.08 mW to release 2.1's total.
+
+17 Release 2.3
+==============
+
+17.1 Change
+-----------
+
+Release 2.3 mends two rules of the schedule ("kiruna-ceq equalizer:
+specification", section 12). ``pe_ready`` stays low from a set's last word
+until the set is swapped in, and rises in the cycle after the swap, so a set
+that the channel estimator offers while another waits for its slot boundary
+is held for up to a slot. A slot marker less than 1,024 positions after a slot
+start restarts the slot count, so that markers every 2,560 chips start every
+slot from the second marker on, whatever their phase. The sample-to-chip
+latency, the chip interval and the update time are unchanged, and the
+function is release 1.3's cycle for cycle.
+
+The layout is new: release 2.1's flow on the mended RTL, with release 2.0's
+outline, floorplan, power grid and pins, root delays measured on its own
+clock tree, and then release 2.2's port-timing change, which puts the port
+cells and their edge diodes at release 2.0's places with release 2.0's
+masters and aims each port register's clock arrival at release 2.0's. Release
+2.3 is a drop-in for releases 2.0, 2.1 and 2.2 in outline, pins, supply pins,
+straps and obstructions. The figures of this section are read from the
+routed design of run r32 and its bundle.
+
+17.2 What changes for the top
+-----------------------------
+
+The top replaces the netlist, the timing models, the parasitics and the
+abstract, whose antenna figures differ on 180 pins from release 2.0's, and
+keeps its floorplan, power grid connection, routing to the block and clock
+balance. The channel estimator must hold a set on ``pe_ready`` while the
+block waits for a slot boundary, and the modem may mark slots with
+``smp_slot`` at any phase. The equivalence reference is release 2.3's RTL.
+
+17.3 Clock arrivals
+-------------------
+
+The arrivals below were measured on the routed database of run r32 with the
+bundle's SPEF of each corner by the project's clock report
+(``check-clocks``).
+
+=======  =====  ===========  =====  =====  =====  =====  =====
+Corner   Clock  Sinks        Count  Min    Mean   Max    Skew
+=======  =====  ===========  =====  =====  =====  =====  =====
+slow     clk    registers    7,256  2.900  3.048  3.209  0.309
+slow     clk    SRAMs        8      2.660  2.733  2.944  0.283
+slow     pclk   registers    133    0.950  1.171  1.216  0.266
+fast     clk    registers    7,256  1.167  1.273  1.325  0.158
+fast     clk    SRAMs        8      1.099  1.139  1.243  0.144
+fast     pclk   registers    133    0.404  0.499  0.521  0.117
+=======  =====  ===========  =====  =====  =====  =====  =====
+
+The mean register arrivals lie within 50 ps of release 2.0's, as
+``check-arrivals`` holds: ``clk`` 7 ps and 9 ps later at the slow and fast
+corners, ``pclk`` 14 ps later and 9 ps earlier. Of the 236 port registers,
+211 lie within 50 ps of their release 2.0 counterpart at the slow corner
+(-197 ps to +113 ps) and 227 at the fast corner (-86 ps to +69 ps).
+
+17.4 Port timing models
+-----------------------
+
+Release 2.3 meets the specification's port budgets of section 5 in its own
+sign-off (run r32). Its timing models differ from ``views/2.0`` by more than
+50 ps or 10% at 3,740 arcs and capacitances at the three corners, against
+3,541 in release 2.2. The misses and largest differences by interface are
+listed below, the arcs at the slow corner.
+
+=================================  ======  ================  =================
+Ports                              Misses  Largest arc (ps)  Pin capacitance
+=================================  ======  ================  =================
+``smp_*``                          523     +689              up to 32%
+``pe_*``                           606     -611              up to 71%
+``chp_*``                          671     -377              up to 57%
+``apb_*``                          1,453   +966              up to 113%
+``clk``, ``pclk``, resets          80      -1,327            down to -50%
+``scan_*``                         407     +2,356            up to 5,632%
+=================================  ======  ================  =================
+
+``pe_last`` has 0.0166 pF (0.0135 pF in release 2.0). The top times its
+boundary paths again with release 2.3's models. Timed against the block's
+own sign-off, release 2.3's models agree within 6.2 ps at every corner
+(``make handoff-2.3-check``).
+
+17.5 Power
+----------
+
+The power check of the sign-off gives the groups below on the workload at
+the typical corner (run r32).
+
+=============  =================  =================
+Group          Release 2.2 (mW)   Release 2.3 (mW)
+=============  =================  =================
+Clock network  5.34               5.18
+Sequential     12.13              12.16
+Combinational  5.33               5.43
+Macros         8.73               8.73
+Total          31.53              31.50
+=============  =================  =================
+
+18 Release 1.3
+==============
+
+18.1 Change
+-----------
+
+Release 1.3 mends the same two rules as release 2.3 (section 17.1) in release
+1.x's RTL, which now holds the status fixes of releases 1.1 and 1.2, so its
+function is release 2.3's cycle for cycle. The layout is new: release 1.0's
+flow, floorplan, power grid and pins, with a placement density of 0.58 and a
+routability aim of 0.80. The figures of this section are read from the
+routed design of run r31 and its bundle.
+
+18.2 What changes for the top
+-----------------------------
+
+The outline, every signal pin's name, direction, layer, shape and position,
+the supply pins and straps, and the obstructions are release 1.0's, so the
+top keeps its floorplan, power grid connection and routing to the block. The
+antenna figures of 210 pins differ. The top replaces the netlist, the timing
+models, the parasitics, the DEF and the GDS, and times its boundary paths
+again. The clock tree is new and reaches the registers later than release
+1.0's, so the top balances its ``clk`` and ``pclk`` pins again to the mean
+arrivals below (section 4.2). The channel estimator and the slot markers are
+used as in section 17.2.
+
+18.3 Clock arrivals
+-------------------
+
+The arrivals below were measured on the routed database of run r31 with the
+bundle's SPEF of each corner by the project's clock report
+(``check-clocks``).
+
+=======  =====  ===========  =====  =====  =====  =====  =====
+Corner   Clock  Sinks        Count  Min    Mean   Max    Skew
+=======  =====  ===========  =====  =====  =====  =====  =====
+slow     clk    registers    7,494  2.416  2.531  2.651  0.235
+slow     clk    SRAMs        8      2.217  2.306  2.483  0.265
+slow     pclk   registers    133    0.745  0.768  0.787  0.042
+fast     clk    registers    7,494  1.014  1.087  1.128  0.114
+fast     clk    SRAMs        8      0.931  0.989  1.065  0.134
+fast     pclk   registers    133    0.318  0.330  0.338  0.020
+=======  =====  ===========  =====  =====  =====  =====  =====
+
+Against release 1.0's (section 4.1) the means are 0.355 ns and 0.163 ns later
+on ``clk`` at the slow and fast corners, and 0.226 ns and 0.081 ns on
+``pclk``. The tree is 24 to 32 cells deep on ``clk`` (20 to 28 in release
+1.0). Timed against the block's own sign-off, release 1.3's models agree
+within 17.1 ps at every corner (``make handoff-1.3-check``).

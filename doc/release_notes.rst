@@ -2,7 +2,98 @@
 kiruna-ceq equalizer: release notes
 ===========================================
 
-1 Release 2.2
+1 Release 2.3
+=============
+
+Release 2.3 is release 2.2 with the slot and swap rules mended: ``pe_ready``
+stays low until a complete set is swapped in, so one set a slot at any phase
+of the channel estimator is swapped in, and a slot marker too soon after a
+slot start restarts the count, so the slot starts follow markers of any phase
+from the second one on ("kiruna-ceq equalizer: specification", section 12).
+Its function therefore differs from release 2.2's in those two rules, and is
+release 1.3's cycle for cycle. The sample-to-chip latency, the chip interval
+and the update time *U* are unchanged. Its RTL is ``rtl/v2`` with
+``rtl/v21/10_stage_gates.patch``, laid out anew by release 2.1's flow at
+release 2.0's outline, floorplan and pins, with root delays measured on its
+own clock tree, and then changed on that routed database by release 2.2's
+port-timing change (``make v21-gds``, ``make v22-gds``, run r32). Its
+sign-off configuration is ``signoff/ceq_v23.toml``, with release 2.1's locked
+limits and a frozen table against the routed database of release 2.1's flow.
+``make handoff`` writes its bundle into ``build/handoff-2.3``, with the
+abstract and timing models committed under ``views/2.3/``.
+
+The figures of release 2.3 are listed below.
+
+================================  ===============  =======================  =====
+Figure                            Aim or limit     Measured                 Run
+================================  ===============  =======================  =====
+Power, workload, typical corner   at most 33.0 mW  31.50 mW (31.53 in 2.2)  r32
+Setup slack, slow corner          at least 1.330   +1.350 ns                r32
+Hold slack, fast corner           at least 0.039   +0.059 ns                r32
+Cells added, removed, resized,    the change's     51, 0, 42, 192, 512      r32
+moved; nets routed again          own count
+Mean register arrival against     within 50 ps     +7 and +9 ps on          r32
+release 2.0's, slow and fast                       ``clk``, +14 and -9 ps
+                                                   on ``pclk``
+Port registers' arrivals against  about 25 ps      -197 to +113 ps, 211     r32
+release 2.0's, slow corner                         of 236 within 50 ps
+Port models against release       within 50 ps     3,740 misses, up to      r32
+2.0's                             and 10%          2,356 ps and 5,632%,
+                                                   not met
+Models against own sign-off       within 20 ps     within 6.2 ps            r32
+Chip interval, latency            30, 1,970        30, 1,970 clocks         r32
+Tap update                        at most 20,000   16,540 to 17,070 read    r32
+================================  ===============  =======================  =====
+
+The models differ from release 2.0's at 3,740 arcs and pin capacitances,
+against 3,541 in release 2.2, and 211 of the 236 port registers arrive within
+50 ps of release 2.0's counterpart at the slow corner, against 115 of 250.
+
+2 Release 1.3
+=============
+
+Release 1.3 is release 1.2 with the same two rules mended, so its function
+differs from release 1.2's in them and is release 2.3's cycle for cycle. Its
+RTL stands in ``rtl/``, which now holds the status fixes of releases 1.1 and
+1.2 as well. It is laid out anew by release 1.0's flow with release 1.0's
+outline, floorplan and pins, since the change needs more gates than the
+spare cells give, at a placement density of 0.58 and a routability aim of
+0.80, which the new netlist needed for a global route with no edge over
+(``make gds``, run r31). Its sign-off configuration is
+``signoff/ceq_v13.toml`` with release 1.0's locked limits, and ``make
+handoff-1.3`` writes its bundle into ``build/handoff-1.3``, with the abstract
+and timing models committed under ``views/1.3/``.
+
+The figures of release 1.3 are listed below.
+
+================================  ===============  =======================  =====
+Figure                            Aim or limit     Measured                 Run
+================================  ===============  =======================  =====
+Setup slack, slow corner          at least 0       +0.421 ns (+0.610 in     r31
+                                                   1.0)
+Hold slack, fast corner           at least 0       +0.044 ns (+0.067 in     r31
+                                                   1.0)
+Die                               release 1.0's    2,829,310 um2            r31
+Starting utilization              56%              56.04%                   r31
+Power, workload, typical corner                    50.92 mW (50.00 in 1.0)  r31
+Synthesized cells                 at most 60,000   48,893 (48,805 in 1.2)   r31
+Static IR drop, VDD and VSS       at most 3%       0.061%, 0.065%           r31
+Chip interval, latency            30, 1,970        30, 1,970 clocks         r31
+Tap update                        at most 20,000   16,540 to 17,070 read    r31
+================================  ===============  =======================  =====
+
+Release 1.3's abstract equals release 1.0's in outline, pins, supply straps
+and obstructions, with antenna figures that differ on 210 pins. Its clock
+tree is new, and its mean register arrivals lie 0.355 ns (``clk``) and 0.226
+ns (``pclk``) later than release 1.0's at the slow corner, so the top
+balances its clock pins again ("kiruna-ceq equalizer: integration notes",
+section 18).
+
+Releases 1.0 to 2.2 below are built and signed off at commit 109e92f, where
+the RTL, configurations and make targets that their sections name stand.
+Releases 1.3 and 2.3 replace them.
+
+3 Release 2.2
 =============
 
 Release 2.2 is release 2.1 changed on its routed database for release 2.0's
@@ -14,7 +105,7 @@ of port registers whose arrival lay far from release 2.0's, and repairs hold
 in modes ``func`` and ``shift`` (``flow/v22/eco.tcl``, run r30). Its sign-off
 configuration is ``signoff/ceq_v22.toml``, with release 2.1's locked limits
 and testbench and a frozen table against release 2.1's routed DEF. ``make
-v22-gds`` builds its layout, and ``make handoff`` now writes its bundle into
+v22-gds`` built its layout, and ``make handoff`` wrote its bundle into
 ``build/handoff-2.2``, with the abstract and timing models committed under
 ``views/2.2/`` ("kiruna-ceq equalizer: integration notes", section 16).
 
@@ -49,7 +140,7 @@ at that aim, and its first try, which moved every interface cell to release
 2.0's places, cost 0.86 ns of setup and moved the mean ``pclk`` arrival by
 325 ps, so the release moves the port cells alone (run r30).
 
-2 Release 2.1
+4 Release 2.1
 =============
 
 Release 2.1 is release 2.0 with less power, and a drop-in for it at the modem
@@ -64,7 +155,7 @@ levels deep instead of 34, with a delay at each root that restores release
 equalizer: design specification", section 10). Its design file is
 ``designs/ceq_v21.json``, its locked testbench release 2.0's, and its
 sign-off configuration ``signoff/ceq_v21.toml``. ``make v21-gds`` builds its
-layout, and ``make handoff`` now writes its bundle into ``build/handoff-2.1``,
+layout, and ``make handoff`` wrote its bundle into ``build/handoff-2.1``,
 with the abstract and timing models committed under ``views/2.1/``. The top
 replaces the netlist, the timing models, the parasitics and the abstract
 ("kiruna-ceq equalizer: integration notes", section 15).
@@ -102,7 +193,7 @@ from a clean checkout with SIGNOFF PASS and nothing open, on the same
 layout, and rebuilt the routed DEFs of releases 1.0 to 2.0 equal to run
 r23's.
 
-3 Release 2.0
+5 Release 2.0
 =============
 
 Release 2.0 is an area-recovered derivative of release 1.2 with the same
@@ -162,7 +253,7 @@ r17 recorded its figures and ran the DRC deck with its extra rules on it. Run
 r19 compared the whole block with release 1.2's side by side, clock by
 clock, and found no difference.
 
-4 Release 1.2
+6 Release 1.2
 =============
 
 Release 1.2 is release 1.1 with one functional fix, made as a metal-only
@@ -199,7 +290,7 @@ known values. For the top, release 1.2 replaces the netlist, the timing
 models, the parasitics, the DEF and the GDS, and keeps the abstract and the
 constraints ("kiruna-ceq equalizer: integration notes", section 12).
 
-5 Release 1.1
+7 Release 1.1
 =============
 
 Release 1.1 is release 1.0 with one functional fix, made as a metal-only
@@ -236,7 +327,7 @@ For the top, release 1.1 replaces the netlist, the timing models, the
 parasitics, the DEF and the GDS, and keeps the abstract and the constraints
 ("kiruna-ceq equalizer: integration notes", section 11).
 
-6 Release 1.0
+8 Release 1.0
 =============
 
 Release 1.0 is the block ``ceq`` as signed off and handed to the modem top:
@@ -248,19 +339,19 @@ commit ccef1eb, which gave SIGNOFF PASS with nothing open. Run r07, from
 commit ec0a19e with the same layout, recorded the sign-off's figures and ran
 the DRC deck with its extra rules.
 
-7 Views
+9 Views
 =======
 
-``make handoff`` writes the views below from release 2.2's routed database
-into ``build/handoff-2.2``, with a manifest of their checksums, the commit and
-the run. ``make handoff-2.1``, ``make handoff-2.0``, ``make handoff-1.0``,
-``make handoff-1.1`` and ``make handoff-1.2`` write the earlier releases'
-bundles into ``build/handoff-2.1``, ``build/handoff-2.0``, ``build/handoff``,
-``build/handoff-1.1`` and ``build/handoff-1.2``. The abstract and the timing
-models are also committed, under ``views/`` for release 1.0 and
-``views/1.1/``, ``views/1.2/``, ``views/2.0/``, ``views/2.1/`` and
-``views/2.2/`` for the others, and each release's sign-off proves its own
-equal to the layout on every run.
+``make handoff`` writes the views below from release 2.3's routed database
+into ``build/handoff-2.3``, with a manifest of their checksums, the commit and
+the run, and ``make handoff-1.3`` writes release 1.3's into
+``build/handoff-1.3``. The abstract and the timing models are also committed,
+under ``views/2.3/`` and ``views/1.3/``, and each release's sign-off proves
+its own equal to the layout on every run. The views of the earlier releases
+stay committed, under ``views/`` for release 1.0 and ``views/1.1/``,
+``views/1.2/``, ``views/2.0/``, ``views/2.1/`` and ``views/2.2/`` for the
+others, and ``views/2.0/arrivals/`` holds release 2.0's register clock
+arrivals, which the drop-in checks of release 2.3 read.
 
 =======================  ==================================================
 View                     File
@@ -279,8 +370,8 @@ Parasitics               ``spef/ceq_slow.spef``, ``spef/ceq_typical.spef``,
 How the top uses each view is given in "kiruna-ceq equalizer: integration
 notes", section 10.
 
-8 Changes since the first sign-off
-==================================
+10 Changes since the first sign-off
+===================================
 
 The changes since run r05 are listed below.
 
@@ -297,11 +388,53 @@ The changes since run r05 are listed below.
 * The hand-off bundle stands alone, with parasitics and models extracted as
   the sign-off times each corner, and an abstract with antenna data.
 
-9 Known limitations
-===================
+11 Known limitations
+====================
 
-9.1 Release 2.2
----------------
+11.1 Release 2.3
+----------------
+
+The following are known and open in release 2.3.
+
+* The port timing models miss their aim against release 2.0's at 3,740 arcs
+  and pin capacitances at the three corners (up to 2,356 ps on
+  ``scan_out[2]``, 966 ps on ``apb_paddr[5]`` and 689 ps on ``smp_a1_q[7]``
+  at the slow corner), against 3,541 in release 2.2. The layout is new, and
+  the change moves only the port cells and edge diodes, so the port
+  registers, the logic behind the port cells and the scan chain ends keep the
+  new layout's places, and 25 of the 236 port registers arrive more than 50
+  ps from their release 2.0 counterpart at the slow corner. The top times its
+  boundary paths again with release 2.3's models. The miss stands on the
+  pending list.
+* A set offered while a complete set waits for its slot boundary is held on
+  ``pe_ready`` for up to a slot, 76,800 clocks with slots of 2,560 positions.
+  A channel estimator that cannot hold a set that long loses it.
+* The new layout's setup slack is +1.350 ns against release 2.2's +1.417
+  ns, and its hold slack at the fast corner +0.059 ns against +0.076 ns.
+* The limitations of release 2.2 below hold for release 2.3, except its
+  release run and its port model figures, which are given above.
+
+11.2 Release 1.3
+----------------
+
+The following are known and open in release 1.3.
+
+* Its clock tree is new, and its mean register arrivals lie later than
+  release 1.0's by 0.355 ns on ``clk`` and 0.226 ns on ``pclk`` at the slow
+  corner (0.163 ns and 0.081 ns at the fast corner), so a top that balanced
+  its clock pins to release 1.0's arrivals balances them again, and its
+  timing models differ from release 1.0's. The outline, pins, supply straps
+  and obstructions are release 1.0's.
+* A set offered while a complete set waits for its slot boundary is held on
+  ``pe_ready`` for up to a slot, as in release 2.3.
+* Setup slack is +0.421 ns against release 1.0's +0.610 ns, and hold slack
+  at the fast corner +0.044 ns against +0.067 ns, since the layout is new.
+* The limitations of releases 1.0 to 1.2 below that name no release hold for
+  release 1.3, with its own figures: 48,893 synthesized cells and +0.044 ns
+  of hold slack at the fast corner. P1 and P4 are fixed in it.
+
+11.3 Release 2.2
+----------------
 
 The following are known and open in release 2.2.
 
@@ -326,8 +459,8 @@ The following are known and open in release 2.2.
 * The limitations of release 2.1 below hold for release 2.2, except the
   model timing at ``pe_last``, which release 2.2 closes.
 
-9.2 Release 2.1
----------------
+11.4 Release 2.1
+----------------
 
 The following are known and open in release 2.1.
 
@@ -371,8 +504,8 @@ The following are known and open in release 2.1.
   extraction, the timing models, LVS, power and antennas across the block's
   edge hold for release 2.1 as well.
 
-9.3 Release 2.0
----------------
+11.5 Release 2.0
+----------------
 
 The following are known and open in release 2.0.
 
@@ -416,7 +549,7 @@ The following are known and open in release 2.0.
 * The limitations below on extraction, the timing models, LVS, power and
   antennas across the block's edge hold for release 2.0 as well.
 
-9.4 Releases 1.0 to 1.2
+11.6 Releases 1.0 to 1.2
 -----------------------
 
 The following are known and open in releases 1.0, 1.1 and 1.2, except where

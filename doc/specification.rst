@@ -147,8 +147,9 @@ Total                                                                 16,000
 The reciprocals and drains are serial, so a third MAC unit would shorten only
 the block products, to 24 clocks each, for a total of about 13,500. The
 sequencer's own schedule is 16,540 clocks with the tap store always ready
-("kiruna-ceq equalizer: tap arithmetic", section 1), and the testbench reads
-at most 17,069 clocks from UPDATE_CLOCKS over all of its runs (runs table). The
+("kiruna-ceq equalizer: tap arithmetic", section 1), and the tap store's
+write slots make it at most 17,070. The testbench reads 16,540 to 17,070
+clocks from UPDATE_CLOCKS over all of its runs (run r32). The
 forward and backward predictor updates of each order read each other's old
 blocks, so they walk the pairs of blocks together and overwrite no old block
 before both of its readers have taken it. The accumulate loop (product
