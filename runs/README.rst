@@ -46,6 +46,9 @@ r27   f56bac0  RTL (q)    35,818  n/a     n/a        n/a       n/a            n/
 r28   87946ca  release    35,818  484     +1.417     0         +0.076         0          0 (e)    843,473     r28 (s)
 r29   87946ca  trial (r)  35,818  484     +1.438     0         +0.030         0          n/a      840,106     r29
 r30   a9479be  ECO (t)    35,818  484     +1.417     0         +0.076         n/a        0        843,954     r30
+r31   4b34b83  sign-off   48,893  484     +0.421     0         +0.044         0 (u)      0        952,819     r31
+r32   00085dc  ECO (v)    35,740  484     +1.350     0         +0.059         0 (v)      0        844,493     r32
+r33   a6c1160  release    35,740  484     +1.350     0         +0.059         0          0 (e)    844,493     r33 (w)
 ====  =======  =========  ======  ======  =========  ========  =============  =========  =======  ==========  ======
 
 Commit is that of the project tree, and the RTL of r02b to r04 is that of
@@ -162,9 +165,24 @@ which moved every interface cell, and three tries of its arrivals step were
 judged on their own and are given in the r30 record, with each step's
 figures. The incremental routes print no overflow table.
 
-Release 1.0's RTL is frozen at commit 2506cee. The rtl folder has not
-changed since, and every later RTL change names its reason (a report, a
-review finding or a failing test). Release 2.0's RTL is frozen with the
+(u) Release 1.3's global route after its trials at density 0.58 and
+routability aim 0.80 with release 1.0's pins (r31 record). Cells are those
+of its synthesis, 48,893.
+
+(v) Release 2.3: release 2.1's flow on the mended RTL to a routed layout,
+whose global route ended with no edge over, and release 2.2's change on it.
+Cells are those of its synthesis, 35,740.
+
+(w) The release run of releases 2.3 and 1.3 from a clean clone with the
+release bars. Its row gives release 2.3's figures; release 1.3's are those
+of r31. Its first try at commit 00085dc rebuilt all three routed DEFs equal
+to r31's and r32's and stopped in both sign-offs on the flags (r33 record).
+
+Release 1.0's RTL is frozen at commit 2506cee. The rtl folder stayed
+release 1.0's until commit bccf555, which took in the status patches of
+releases 1.1 and 1.2 and the slot and swap repair of releases 1.3 and 2.3
+(review table, Q1 and Q2), and every RTL change names its reason (a report,
+a review finding or a failing test). Release 2.0's RTL is frozen with the
 rtl/v2 folder of commit 7b59a14, the RTL of runs r14 to r16, and its outline
 is fixed from that netlist: a die of 3,770 sites by 383 rows, 1,809.60 x
 1,447.74 um (2,619,830 um2), around a core of 3,652 sites by 371 rows. Later
@@ -236,3 +254,11 @@ folder of commit d6d8e6f, the RTL of runs r25 to r27. Its outline is release
 * r30: release 2.2's change on release 2.1's routed database, its tries, the
   figures of each step, the sign-off with its figures recorded and the own
   checks (r30_release_2.2.rst)
+* r31: release 1.3 laid out anew with the mended slot and swap rules, its
+  global-route trials, pins at release 1.0's places, sign-off with its
+  figures recorded and own checks (r31_release_1.3.rst)
+* r32: release 2.3 laid out anew by release 2.1's flow with its clock root
+  trials, then changed for release 2.0's port timing, sign-off with its
+  figures recorded, own checks and bundle timing (r32_release_2.3.rst)
+* r33: the release run of releases 2.3 and 1.3 from a clean checkout, with
+  its first try stopped by the flags (r33_release_run.rst)
