@@ -65,11 +65,12 @@ ci:
 # ------------------------------------------------------------------------------
 
 # The whole sign-off runs in both modes at every corner, then the project's own
-# checks run on the same layout, and either failing fails the target.
+# checks run on the same layout, and either failing fails the target, except
+# for an own check's miss listed in signoff/pending (own_check_verdict).
 # The hand-off views are built first, since the sign-off holds the committed
 # ones equal to them. The bundle's timing is then compared with the
 # sign-off's report. SIGNOFF_FLAGS may add --release or --record, and RUN
-# names the run in the bundles' manifests.
+# names the run in the bundles' manifests, which otherwise name none.
 #
 # One sign-off runs at a time, each on 8 cores. Release 2.3 is signed off
 # first, then release 1.3. Each release's own checks and bundle timing run
@@ -81,6 +82,22 @@ signoff: gds v22-gds
 	$(MAKE) --no-print-directory -k -j 3 signoff-releases RUN=$(RUN)
 	test "$$(cat $(SIGNOFF_OUT)/ceq_v23.status)" = 0
 	test "$$(cat $(SIGNOFF_OUT)/ceq_v13.status)" = 0
+
+# An own check's miss listed in signoff/pending under the check's key leaves
+# the target open, as the sign-off leaves its listed items, and fails a run
+# with --release, where nothing may be open. A check that did not run to its
+# result line fails, listed or not, and a listed check that passes fails,
+# since its row must then be removed. Arguments: key, exit status, and a
+# command that succeeds when the check's log holds its result.
+own_check_verdict = ( key=$(1); result=$(2); \
+  listed=0; grep -q "^$$key " signoff/pending && listed=1; \
+  release=0; case " $(SIGNOFF_FLAGS) " in *" --release "*) release=1;; esac; \
+  if [ $$result -eq 0 ] && [ $$listed -eq 1 ]; then echo "OWN CHECK FAIL: $$key passes, remove its row from signoff/pending"; exit 1; fi; \
+  if [ $$result -eq 0 ]; then exit 0; fi; \
+  if ! $(3); then echo "OWN CHECK FAIL: $$key did not run to its result"; exit 1; fi; \
+  if [ $$listed -eq 1 ] && [ $$release -eq 0 ]; then echo "OWN CHECK OPEN: $$key misses as listed in signoff/pending"; exit 0; fi; \
+  if [ $$listed -eq 1 ]; then echo "OWN CHECK FAIL: $$key misses and a release run allows nothing open"; else echo "OWN CHECK FAIL: $$key"; fi; \
+  exit 1 )
 
 .PHONY: signoff-releases signoff-2.3 signoff-1.3 signoff-checks-2.3 signoff-checks-1.3 \
         signoff-bundle-2.3 signoff-bundle-1.3

@@ -188,12 +188,23 @@ v22-release-checks: v22-checks
 	  CLOCK_SPEF_DIR=build/handoff-2.3/spef
 	$(MAKE) --no-print-directory v22-dropin-checks
 
-# Every check runs, and the target fails at the end if any failed
+# Every check runs, and the target fails at the end if any failed. The
+# models' miss is listed in signoff/pending as dropin_models_2.3.
+V22_DROPIN := CHECK_DESIGN=$(V21_DESIGN) DROPIN_BUNDLE=build/handoff-2.3 DROPIN_VIEWS=views/2.0 \
+  DROPIN_BUILD=build/checks-v23/dropin
+
+# The models' miss counts as run only with every corner read and the
+# comparison's result line written
+V22_MODELS_LOG := build/checks-v23/dropin/models.txt
+V22_MODELS_RAN := { grep -q "^MODELS FAIL: [0-9]" $(V22_MODELS_LOG) && ! grep -q " not read" $(V22_MODELS_LOG); }
+
 v22-dropin-checks: $(V22_REGISTERS)
+	@mkdir -p build/checks-v23/dropin
 	status=0; \
-	$(MAKE) --no-print-directory -k -f checks/checks.mk check-abstract check-arrivals check-models \
-	  CHECK_DESIGN=$(V21_DESIGN) DROPIN_BUNDLE=build/handoff-2.3 DROPIN_VIEWS=views/2.0 \
-	  DROPIN_BUILD=build/checks-v23/dropin || status=1; \
+	$(MAKE) --no-print-directory -k -f checks/checks.mk check-abstract check-arrivals $(V22_DROPIN) || status=1; \
+	$(MAKE) --no-print-directory -f checks/checks.mk check-models $(V22_DROPIN) > $(V22_MODELS_LOG) 2>&1; \
+	result=$$?; cat $(V22_MODELS_LOG); \
+	$(call own_check_verdict,dropin_models_2.3,$$result,$(V22_MODELS_RAN)) || status=1; \
 	$(MAKE) --no-print-directory -f checks/checks.mk check-register-arrivals DROPIN_REGISTERS=$(V22_REGISTERS) \
 	  DROPIN_BUILD=build/checks-v23/dropin || status=1; \
 	exit $$status

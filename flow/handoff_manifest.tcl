@@ -4,9 +4,10 @@
 # ==============================================================================
 
 set bundle $::env(HANDOFF)
-set run    [string trim $::env(HANDOFF_RUN)]
+# A build outside a numbered run of the runs table names none
+set run [string trim $::env(HANDOFF_RUN)]
 if {$run eq ""} {
-  error "handoff_manifest: name the run that the layout comes from (HANDOFF_RUN=...)"
+  set run "none named"
 }
 
 # Uncommitted changes are noted beside the commit, without taking the index lock
