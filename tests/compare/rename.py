@@ -58,7 +58,7 @@ def rename(files, prefix, out):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--reference", required=True, help="RTL folder of the older release")
-    parser.add_argument("--reference-design", default="eco/design_1.2.json")
+    parser.add_argument("--reference-design", required=True)
     parser.add_argument("--reference-release", default="1.2")
     parser.add_argument("--candidate", default="rtl/v2", help="RTL folder of the newer release")
     parser.add_argument("--candidate-design", default="designs/ceq_v2.json")
