@@ -49,6 +49,7 @@ r30   a9479be  ECO (t)    35,818  484     +1.417     0         +0.076         n/
 r31   4b34b83  sign-off   48,893  484     +0.421     0         +0.044         0 (u)      0        952,819     r31
 r32   00085dc  ECO (v)    35,740  484     +1.350     0         +0.059         0 (v)      0        844,493     r32
 r33   a6c1160  release    35,740  484     +1.350     0         +0.059         0          0 (e)    844,493     r33 (w)
+r34   9b71089  sign-off   35,740  484     +1.350     0         +0.059         0          0        844,493     r34 (x)
 ====  =======  =========  ======  ======  =========  ========  =============  =========  =======  ==========  ======
 
 Commit is that of the project tree, and the RTL of r02b to r04 is that of
@@ -178,6 +179,10 @@ release bars. Its row gives release 2.3's figures; release 1.3's are those
 of r31. Its first try at commit 00085dc rebuilt all three routed DEFs equal
 to r31's and r32's and stopped in both sign-offs on the flags (r33 record).
 
+(x) ``make signoff`` from a clean clone with no run name or flags, which
+had stopped at commit d7fe3a4 in the bundles' manifest. Its row gives
+release 2.3's figures; release 1.3's are those of r31.
+
 Release 1.0's RTL is frozen at commit 2506cee. The rtl folder stayed
 release 1.0's until commit bccf555, which took in the status patches of
 releases 1.1 and 1.2 and the slot and swap repair of releases 1.3 and 2.3
@@ -262,3 +267,6 @@ folder of commit d6d8e6f, the RTL of runs r25 to r27. Its outline is release
   figures recorded, own checks and bundle timing (r32_release_2.3.rst)
 * r33: the release run of releases 2.3 and 1.3 from a clean checkout, with
   its first try stopped by the flags (r33_release_run.rst)
+* r34: ``make signoff`` from a clean checkout without a run name, which had
+  stopped in the bundles, and listed own-check misses that leave it open
+  (r34_clean_signoff.rst)
